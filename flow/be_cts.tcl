@@ -132,6 +132,13 @@ dict for {macro_name entries} $pins_by_macro {
     [$feed getName] [$best getName]]
 }
 
+# Scan chains in clock-leaf order
+# The chains were stitched by location before the tree existed, and most of
+# their hops then joined two leaves. Ordering them leaf by leaf cut those hops
+# from 5,973 to 1,508 and the functional hold cells from 6,089 to 2,372.
+source $flow_dir/scan_order.tcl
+scan_order::reorder $scan_chains
+
 write_db $scratch_dir/4_1_tree.odb
 
 # Constraints again with the tree in place
@@ -146,11 +153,11 @@ report_port_registers
 report_slack "after tree"
 
 # Repair at SS and FF
-# Hold gets 10 ps of margin over sign-off. The fakeram inputs carry 50 ps of
-# hold at every corner, so they take the most delay cells. At BATCH_LINES = 16
-# the gated branches leave about 250 ps of skew, and the direct QN-to-SI scan
-# hops behind them took over 11,000 delay cells at a 20 ps margin, past the
-# default buffer limit (RSZ-0060). At 10 ps they take about 6,000.
+# Hold gets 10 ps of margin over sign-off. Every chain hop inside one clock
+# leaf has 13 to 20 ps of hold slack at FF by itself, and a 20 ps margin spent
+# about 4,000 delay cells on those hops alone. The fakeram inputs carry 50 ps
+# of hold at every corner. Hold misses that extraction shows are left to the
+# ECO stage.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose

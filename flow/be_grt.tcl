@@ -34,7 +34,7 @@ report_slack "global route"
 # Repair on global-route parasitics
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 global_route -start_incremental
 set_placement_padding -global -left 0 -right 0

@@ -9,7 +9,7 @@ time_shift_through_gates
 estimate_parasitics -placement
 
 report_slack "shift before repair"
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement

@@ -3,10 +3,14 @@ include = "signoff/elara_adi.limits.toml"
 design = "design.json"
 patience = 4
 
+# A trial layout from another flow folder: -D flow=build/...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/final/elara_adi.odb"
-gds = "build/flow/final/elara_adi.gds"
+synth = "$flow/results/1_synth.v"
+odb = "$flow/final/elara_adi.odb"
+gds = "$flow/final/elara_adi.gds"
 
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
