@@ -50,7 +50,8 @@
       "+test=resets_together +seed=7",
       "+test=resets_together +seed=8",
       "+test=review +seed=9",
-      "+test=races +seed=10"
+      "+test=races +seed=10",
+      "+test=error_timing +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -65,6 +65,16 @@ raise no flag. In ``errors6`` one line in eight raises a zero pivot, a NaN
 or an overflow in turn, so consecutive batches raise different flag sets
 at 8 and at 16 lines a batch.
 
+``backsub8`` does for the back-substitution multiply-add what ``cancel32``
+does for the forward ones. At points 5 and 2 of each line, a(i) and a(i+1)
+are 0 and b(i) is a power of two, so c'(i) and d'(i) can be aimed against
+x(i+1). Over the lines the window's leading one lands on every bit from 73
+down to 0, and on an exact cancellation, whose result must be +0. In
+``order4`` the lines come in groups of 16. Line 0 of a group makes a NaN at
+x(n-2) (0 times infinity, with no flag in the forward pipe), and line 1, 2, 4
+or 8 overflows at the same point. Back-substitution makes point n-2 of the
+lines in order, so the NaN is always flagged first.
+
 Testbench
 ---------
 
@@ -87,7 +97,9 @@ core), which makes the flushed tile known in advance.
 
 ``clk`` runs at ``+period_ns``. ``pclk`` runs a few parts per thousand slower
 than 10 ns and starts at an irrational offset, so the phase between the clocks
-drifts through every value within each run. A watchdog ends every run after
+drifts through every value within each run. The ``error_timing`` run is the
+exception: it repeats trials from both resets and needs them to replay cycle
+for cycle, so its ``pclk`` is locked to exactly eight ``clk`` periods. A watchdog ends every run after
 400 us of simulated time, and every wait has its own limit.
 
 Checks made in every run:
@@ -100,7 +112,7 @@ Checks made in every run:
   rising edge of ``pclk`` in an APB reset
 - no wait state on APB outside a reset
 - the ERROR register equal to the OR of the flags of the lines begun, which is
-  0 in every run but ``special`` and ``races``
+  0 in every run but ``special``, ``races`` and ``error_timing``
 - no batch beginning later than 16 cycles of ``clk`` after a write that
   clears ENABLE, or after an APB reset
 - BATCH_COUNT, TILE_COUNT and STALL_COUNT equal to the bench's own counts once
@@ -140,7 +152,7 @@ run                 what it checks                                              
                     equal the flags of that batch alone, a clear of one bit must leave
                     the others, and a full clear must read 0. The clean batches after
                     a special one must match exactly and raise nothing. Then
-                    ``cancel32`` the same way.
+                    ``cancel32`` and ``backsub8`` the same way.
 ``csr``             Reset values, PSLVERR on read-only and unmapped addresses, byte     DR-2, DR-5,
                     address bits ignored, unused bits, LINE_LEN 0 and 33 refused,       second review 4
                     SETUP refused while running, a flush of an empty tile, a stop
@@ -177,6 +189,12 @@ run                 what it checks                                              
                     after 24 STATUS reads and right after the FLUSH write. Last, an
                     empty flush while both stores hold full tiles behind a stalled
                     router must leave those tiles as they are.
+``error_timing``    With ``pclk`` locked to the core clock, a search over the start     DR-4
+                    of an ``errors6`` batch finds the ``pclk`` edge that loads its only
+                    ZERO_PIVOT. A W1C clear of ZERO_PIVOT on that edge and one edge
+                    earlier must leave the flag set, and one edge later must clear it.
+                    Then each ``order4`` group is started at 32 stepped core-cycle
+                    offsets, and no ERROR read may show OVERFLOW without NAN.
 =================== =================================================================== ==================
 
 ``scripts/batch_lines.py`` runs the workload at ``BATCH_LINES`` 8 and 16 and
@@ -213,8 +231,12 @@ while not reading                         of a half, so every run with n above 1
                                           batch there is one macro a half, and the select is loaded with
                                           the right half in the idle cycles that always separate the
                                           start of a batch from its first read, so the fault is hidden.
-a clear of ERROR taking priority over a   A flag lost to a clear in its own cycle looks at the ports
-snapshot flag in the same cycle           like a clear one cycle later (see below).
+the case match of STORE_FILL stuck at 1   ``fill_close`` for a store is raised only while that store is
+for ``fill_close`` in the corner turn     in FILL. A batch that fills row 31 is always in an open store,
+                                          and a flush closes a store only after a batch has ended into
+                                          it. The mutant's case item then fires only where the real one
+                                          does. The proof needs an invariant over the allocation state,
+                                          which the mutant check's bounded proof does not reach.
 ========================================= ==============================================================
 
 Limits of the bench
@@ -222,10 +244,8 @@ Limits of the bench
 
 These are not checked, or only loosely:
 
-- An APB write to ERROR in the exact cycle of a flag update is made likely by
-  the ``races`` run but is not aimed at. At the ports, a flag lost to a clear
-  in its own cycle looks the same as a clear one cycle later, so the rule that
-  the set wins cannot be told apart from the ports.
+- The rule that a flag set in the cycle of a W1C clear survives is checked
+  only for ZERO_PIVOT, at one phase of the locked clocks, in ``error_timing``.
 - After an APB reset during an ENABLE or FLUSH write, the bench only requires
   that a repeated request gives one flushed tile. Whether the first request
   survived is left free.

@@ -34,10 +34,21 @@ CASES = {
     "special32": (64, 32, "special"),
     "cancel32": (64, 32, "cancel"),
     "errors6": (256, 6, "errors"),
+    "backsub8": (64, 8, "backsub"),
+    "order4": (64, 4, "order"),
 }
 
 # Point of a cancel32 line whose pivot and d update cancel
 CANCEL_POINT = 13
+
+# Points of a backsub8 line whose back-substitution is aimed, highest first
+BACKSUB_POINTS = (5, 2)
+
+# Leading-one targets of the back-substitution window, -1 for an exact zero
+BACKSUB_LEADS = tuple(range(-1, 74))
+
+# Line of each order4 group of 16 that overflows after the NaN of line 0
+ORDER_DISTANCES = (1, 2, 4, 8)
 
 
 def bits(value):
@@ -166,6 +177,138 @@ def cancel_line(rng, n, pivot_lead, update_lead):
     return a, b, c, d
 
 
+def pack(value):
+    """An exact fraction as an FP32 pattern. ValueError unless it is zero or a normal number of 24 bits."""
+    if value == 0:
+        return 0
+    sign = int(value < 0)
+    magnitude = abs(value)
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    if Fraction(2) ** exponent > magnitude:
+        exponent -= 1
+    significand = magnitude / Fraction(2) ** (exponent - 23)
+    if significand.denominator != 1 or not -126 <= exponent <= 127:
+        raise ValueError(f"{value} is not an FP32 value")
+    return sign << 31 | (exponent + 127) << 23 | (int(significand) & 0x7FFFFF)
+
+
+def window_magnitude(x, y, addend):
+    """|x y + addend| as the multiply-add's 76-bit window holds it, or None if part of the addend falls out.
+
+    The product of the significands sits in bits 47:0 and the addend's significand
+    in bits 73:50, shifted right by Ex + Ey - Ec - 100 (biased) and clamped at 0.
+    """
+    product = (x & 0x7FFFFF | 1 << 23) * (y & 0x7FFFFF | 1 << 23)
+    shift = ((x >> 23) & 0xFF) + ((y >> 23) & 0xFF) - ((addend >> 23) & 0xFF) - 100
+    shift = max(shift, 0)
+    if shift > 50:
+        return None
+    aligned = (addend & 0x7FFFFF | 1 << 23) << (50 - shift)
+    if (x ^ y ^ addend) >> 31:
+        return abs(product - aligned)
+    return product + aligned
+
+
+def aimed_terms(rng, y, lead):
+    """c' and d' for x = d' - c' y with the window's leading one at bit lead.
+
+    c' is kept in [1/4, 1/2). Below bit 47 the two terms cancel: the product's
+    bits under the lsb of d' are chosen through the significand of c', so the
+    difference can lead at any bit down to 0. From bit 47 up, d' is a power of
+    two of the product's sign placed at that bit. Lead -1 is an exact zero.
+    ValueError when this y and the random draws cannot meet the target.
+    """
+    if not 0 < (y >> 23) & 0xFF < 0xFF:
+        raise ValueError("x(i+1) is not a normal number")
+    y_significand = y & 0x7FFFFF | 1 << 23
+    unit = Fraction(2) ** (((y >> 23) & 0xFF) - 127 - 2 - 46)
+    rest = None
+    if lead < 0:
+        c_significand = 1 << 23
+        rest = 0
+    elif lead < 24:
+        trailing = (y_significand & -y_significand).bit_length() - 1
+        if lead < trailing:
+            raise ValueError("x(i+1) has too many trailing zeros")
+        rest = 1 << lead | rng.getrandbits(lead) & -(1 << trailing)
+        odd_modulus = 1 << (24 - trailing)
+        c_significand = (rest >> trailing) * pow(y_significand >> trailing, -1, odd_modulus) % odd_modulus
+        c_significand |= rng.getrandbits(trailing) << (24 - trailing)
+    elif lead < 47:
+        c_significand = rng.randrange(1 << 23, 1 << 24)
+        rest = c_significand * y_significand % (1 << 24) + (rng.randrange(1 << (lead - 24), 1 << (lead - 23)) << 24)
+    else:
+        c_significand = rng.randrange(1 << 23, 1 << 24)
+    if not 1 << 23 <= c_significand < 1 << 24:
+        raise ValueError("no significand for c'")
+
+    c_prime = Fraction(c_significand) * Fraction(2) ** (-2 - 23) * (-1 if rng.random() < 0.5 else 1)
+    towards = 1 if (c_prime > 0) == (elara_model.to_float(y) > 0) else -1
+    if rest is None:
+        d_prime = -towards * Fraction(2) ** lead * unit
+    else:
+        d_prime = towards * (c_significand * y_significand - rest) * unit
+    c_bits, d_bits = pack(c_prime), pack(d_prime)
+    magnitude = window_magnitude(elara_model.negate(c_bits), y, d_bits)
+    if magnitude is None or magnitude.bit_length() - 1 != lead:
+        raise ValueError("window leads elsewhere")
+    return c_bits, d_bits
+
+
+def backsub_line(rng, n, leads):
+    """A clean line whose back-substitution at BACKSUB_POINTS leads at the given window bits.
+
+    At an aimed point i, a(i) and a(i+1) are zero and b(i) is a power of two, so
+    c'(i) and d'(i) are c(i) and d(i) scaled exactly, and x(i+1) does not depend
+    on point i. That leaves c'(i) and d'(i) free to be aimed against x(i+1).
+    """
+    for _ in range(500):
+        a, b, c, d = clean_line(rng, n)
+        for point in BACKSUB_POINTS:
+            a[point] = 0
+            a[point + 1] = 0
+        try:
+            for point, lead in zip(BACKSUB_POINTS, leads):
+                b[point] = pack(Fraction(2) ** rng.randint(-20, 20) * (-1 if rng.random() < 0.5 else 1))
+                x, _ = elara_model.solve_line(a, b, c, d)
+                terms = aimed_terms(rng, x[point + 1], lead)
+                c[point] = pack(exact(terms[0]) * exact(b[point]))
+                d[point] = pack(exact(terms[1]) * exact(b[point]))
+        except ValueError:
+            continue
+
+        c_prime, d_prime, _ = elara_model.forward(a, b, c, d)
+        x, error_bits = elara_model.solve_line(a, b, c, d)
+        if error_bits:
+            continue
+        for point, lead in zip(BACKSUB_POINTS, leads):
+            magnitude = window_magnitude(elara_model.negate(c_prime[point]), x[point + 1], d_prime[point])
+            assert magnitude is not None and magnitude.bit_length() - 1 == lead, "aimed point moved"
+            assert lead >= 0 or x[point] == elara_model.POSITIVE_ZERO, "exact cancellation is not +0"
+        return a, b, c, d
+    raise AssertionError(f"no backsub8 line leads at {leads}")
+
+
+def order_line(rng, n, role):
+    """A line of an order4 group.
+
+    The NaN line holds +inf in d(n-1) and 0 in c(n-2), so its first back-substitution
+    result is 0 x inf, NaN, with no flag in the forward pipe. The overflow line has
+    d'(n-1) = d'(n-2) = 1.5 2^127 and c'(n-2) = -0.45, so x(n-2) overflows there and
+    every x below it is infinite without a further flag.
+    """
+    a, b, c, d = clean_line(rng, n)
+    if role == "nan":
+        d[n - 1] = POSITIVE_INFINITY
+        c[n - 2] = 0
+    elif role == "overflow":
+        a[n - 2] = a[n - 1] = 0
+        b[n - 2] = b[n - 1] = bits(1.0)
+        c[n - 2] = bits(-0.45)
+        d[n - 2] = d[n - 1] = 0x7F400000
+    return a, b, c, d
+
+
 def error_kind(line):
     """Special kind of an errors6 line, or None.
 
@@ -200,6 +343,14 @@ def build_case(name, lines, n, kind, rng):
             specials[line] = error_kind(line)
         if kind == "cancel":
             a, b, c, d = cancel_line(rng, n, 23 + line % 25, 47 - line % 25)
+        elif kind == "backsub":
+            slots = len(BACKSUB_POINTS)
+            leads = [BACKSUB_LEADS[(slots * line + k) % len(BACKSUB_LEADS)] for k in range(slots)]
+            a, b, c, d = backsub_line(rng, n, leads)
+        elif kind == "order":
+            distance = ORDER_DISTANCES[(line // 16) % len(ORDER_DISTANCES)]
+            role = {0: "nan", distance: "overflow"}.get(line % 16, "clean")
+            a, b, c, d = order_line(rng, n, role)
         elif line in specials:
             a, b, c, d = special_line(rng, n, specials[line])
         else:
@@ -207,6 +358,9 @@ def build_case(name, lines, n, kind, rng):
         x, error_bits = elara_model.solve_line(a, b, c, d)
         if kind == "cancel":
             assert error_bits == 0, f"{name} line {line}: cancelling line raised ERROR {error_bits}"
+        elif kind == "order" and role != "clean":
+            expected = elara_model.NAN if role == "nan" else elara_model.OVERFLOW
+            assert error_bits == expected, f"{name} line {line}: {role} line raised ERROR {error_bits}"
         elif line not in specials:
             assert error_bits == 0, f"{name} line {line}: clean line raised ERROR {error_bits}"
             residual, error = elara_model.check_against_float64(a, b, c, d, x)
