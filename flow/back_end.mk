@@ -11,7 +11,7 @@ BE_SETUP := flow/be_setup.tcl $(SDC_FUNC) constraints/elara_adi.shift.sdc
 BE_PYTHON ?= $(PYTHON_EXE)
 DESIGN := elara_adi
 
-.PHONY: cts route final views scan-check layer-check slvt-check eco
+.PHONY: cts route final views scan-check layer-check slvt-check
 
 # Stage databases
 # The root stage macro carries NUM_CORES into its command, so the back-end
@@ -19,7 +19,7 @@ DESIGN := elara_adi
 define be_stage
 $(FLOW_BUILD)/$(1).odb: $(2) flow/$(3).tcl flow/setup.tcl $(BE_SETUP)
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	$(BE_OPENROAD) flow/$(3).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+	$(4) $(BE_OPENROAD) flow/$(3).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
 	$(PYTHON) flow/check_log.py $(FLOW_BUILD)/logs/$(1).log
 endef
 
@@ -28,7 +28,14 @@ $(eval $(call be_stage,4_2_shift,$(FLOW_BUILD)/4_1_cts.odb,be_shift))
 $(eval $(call be_stage,5_1_grt,$(FLOW_BUILD)/4_2_shift.odb,be_grt))
 $(eval $(call be_stage,5_2_route,$(FLOW_BUILD)/5_1_grt.odb,be_route))
 $(eval $(call be_stage,5_3_fill,$(FLOW_BUILD)/5_2_route.odb,be_fill))
-$(eval $(call be_stage,6_final,$(FLOW_BUILD)/5_3_fill.odb,be_finish))
+
+# Timing ECO on extracted parasitics, functional mode then shift, each with
+# its own incremental route
+$(eval $(call be_stage,6_1_eco,$(FLOW_BUILD)/5_3_fill.odb,be_eco,\
+  BE_MODE=func BE_ECO_INPUT=$(FLOW_BUILD)/5_3_fill.odb BE_ECO_OUTPUT=$(FLOW_BUILD)/6_1_eco.odb))
+$(eval $(call be_stage,6_2_eco,$(FLOW_BUILD)/6_1_eco.odb,be_eco,\
+  BE_MODE=shift BE_ECO_INPUT=$(FLOW_BUILD)/6_1_eco.odb BE_ECO_OUTPUT=$(FLOW_BUILD)/6_2_eco.odb))
+$(eval $(call be_stage,6_final,$(FLOW_BUILD)/6_2_eco.odb,be_finish,BE_FINISH_INPUT=$(FLOW_BUILD)/6_2_eco.odb))
 
 cts: $(FLOW_BUILD)/4_2_shift.odb
 
@@ -37,8 +44,11 @@ route: $(FLOW_BUILD)/5_3_fill.odb
 # Final files
 # be_finish writes the database, DEF, netlists and SPEF under final/ next to
 # 6_final.odb.
+# The recipe makes make read their times again once 6_final.odb is rebuilt.
+# Without one, the GDS was judged against the old DEF's time and not streamed.
 FINAL_FILES := $(addprefix $(FINAL_DIR)/$(DESIGN),.odb .def .v _physical.v .spef)
 $(FINAL_FILES): $(FLOW_BUILD)/6_final.odb
+	test -s $@
 
 # GDS
 # KLayout reads the LEFs of a .lyt relative to the DEF's folder, and a GDS
@@ -126,9 +136,3 @@ layer-check: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).def
 slvt-check: $(FINAL_DIR)/$(DESIGN).v
 	$(PYTHON) scripts/slvt_share.py $<
 
-# ECO on the final database
-# Run it only while the routed block has setup or hold misses. Its result is
-# 6_eco.odb, which the final files are then taken from by hand.
-$(eval $(call be_stage,6_eco,$(FLOW_BUILD)/6_final.odb,be_eco))
-
-eco: $(FLOW_BUILD)/6_eco.odb

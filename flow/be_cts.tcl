@@ -13,7 +13,16 @@ set reports $build_dir/reports
 # Port buffers
 # Every switching port needs a buffer of its own. Without one, a scan input
 # drives its first SI pin straight from the pin, and hold repair cannot reach it.
+#
+# buffer_ports skips an input under case analysis, and repair_design leaves
+# its net alone, so scan_en drove all 7,406 SE pins from the port (8.8 pF and
+# a 198 ns slew on the first routed layout). The constant is lifted here so
+# that scan_en gets its port buffer and a buffer tree, and set again after.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+report_net -digits 1 scan_en
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
@@ -132,18 +141,21 @@ dict for {macro_name entries} $pins_by_macro {
     [$feed getName] [$best getName]]
 }
 
-# Scan chains in clock-leaf order
-# The chains were stitched by location before the tree existed, and most of
-# their hops then joined two leaves. Ordering them leaf by leaf cut those hops
-# from 5,973 to 1,508 and the functional hold cells from 6,089 to 2,372.
-source $flow_dir/scan_order.tcl
-scan_order::reorder $scan_chains
-
 write_db $scratch_dir/4_1_tree.odb
 
 # Constraints again with the tree in place
 # The port delays now count from the register nearest the mean arrival.
 read_constraints $::env(SDC_FUNC) 1
+estimate_parasitics -placement
+
+# Scan chains in clock-leaf order
+# The chains were stitched by location before the tree existed, and most of
+# their hops then joined two leaves. Ordering them leaf by leaf cut those hops
+# from 5,973 to 1,508 and the functional hold cells from 6,089 to 2,372.
+# The chain ends are port registers, so each chain starts and ends on a leaf
+# within 15 ps of the mean at SS where one is near the south end.
+source $flow_dir/scan_order.tcl
+scan_order::reorder $scan_chains SS
 estimate_parasitics -placement
 
 report_clock_skew -setup

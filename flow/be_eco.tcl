@@ -1,25 +1,31 @@
-# Timing ECO on the final database, with sign-off's parasitics where they exist
+# Timing ECO on the routed and filled database, in one mode a run
 source [file dirname [info script]]/be_setup.tcl
 
-read_db $build_dir/6_final.odb
+set mode $::env(BE_MODE)
+read_db $::env(BE_ECO_INPUT)
 read_corners {SS FF}
-read_constraints $::env(SDC_FUNC) 1
+if {$mode eq "shift"} {
+  read_constraints $shift_sdc 1
+  time_shift_through_gates
+} else {
+  read_constraints $::env(SDC_FUNC) 1
+}
 
 set reports $build_dir/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set signoff_parasitics [file join [file dirname [file dirname $build_dir]] build signoff elara_adi parasitics]
-if {[info exists ::env(BE_SIGNOFF_PARASITICS)]} {
-  set signoff_parasitics $::env(BE_SIGNOFF_PARASITICS)
-}
+
+# Parasitics extracted from this database
+# Placement and global-route estimates missed hold on the first routed layout
+# by up to 24 ps (the scan_in[7] hop in the shift mode), so the last repair
+# reads the extracted wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $scratch_dir/eco_$mode.spef
+write_spef $spef
 foreach corner {SS FF} {
-  set spef $signoff_parasitics/$corner.spef
-  if {![file exists $spef]} {
-    set spef $build_dir/final/$design.spef
-  }
-  puts "ECO parasitics at $corner: $spef"
   read_spef -corner $corner $spef
 }
-report_slack "ECO before"
+report_slack "ECO $mode before"
 
 # Fill out, and the placed cells held where they are
 remove_fillers
@@ -33,12 +39,12 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Only new and resized cells may move in legalization, so the rest of the
-# routing stays valid. Hold keeps 10 ps of margin here in place of 20,
-# because the parasitics are sign-off's own. The shift mode is not repaired
-# in this stage.
+# routing stays valid. The shift mode repairs hold only.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0 -verbose
+}
+repair_timing -hold -hold_margin 5 -verbose
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
@@ -51,7 +57,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
 
 # Wires of the touched nets
 # A net is routed again when one of its cells is new, resized or moved.
@@ -78,16 +84,27 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "ECO: [dict size $changed] cells new, resized or moved, $touched nets to route again"
+puts "ECO $mode: [dict size $changed] cells new, resized or moved, $touched nets to route again"
 
-detailed_route \
-  -output_drc $reports/eco_route_drc.rpt \
-  -verbose 1
+if {$touched > 0} {
+  detailed_route \
+    -output_drc $reports/eco_${mode}_route_drc.rpt \
+    -verbose 1
+  set markers 0
+  if {[file exists $reports/eco_${mode}_route_drc.rpt]} {
+    set report [open $reports/eco_${mode}_route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $report
+  }
+  puts "ECO $mode detailed route DRC markers: $markers"
+}
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_slack "ECO after, global-route estimates"
-write_db $build_dir/6_eco.odb
+report_design_area
+write_db $::env(BE_ECO_OUTPUT)

@@ -1,7 +1,7 @@
 # Final database, DEF, netlists and extracted parasitics
 source [file dirname [info script]]/be_setup.tcl
 
-read_db $build_dir/5_3_fill.odb
+read_db [expr {[info exists ::env(BE_FINISH_INPUT)] ? $::env(BE_FINISH_INPUT) : "$build_dir/5_3_fill.odb"}]
 read_corners {SS FF}
 read_constraints $::env(SDC_FUNC) 1
 

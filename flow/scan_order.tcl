@@ -107,8 +107,60 @@ namespace eval scan_order {
     return [regexp {sync[^.]*\.stage1} [$inst getName]]
   }
 
+  # Clock arrival of each leaf net against its clock's mean, in ps
+  proc leaf_offsets {corner} {
+    set block [ord::get_db_block]
+    set offsets {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      set total 0.0
+      set count 0
+      set sums {}
+      set counts {}
+      dict for {pin corners} $pins {
+        if {![dict exists $corners $corner]} continue
+        set time [expr {[dict get $corners $corner] * 1e12}]
+        set total [expr {$total + $time}]
+        incr count
+        set name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set leaf [[$iterm getNet] getName]
+        dict set sums $leaf [expr {[dict exists $sums $leaf] ? [dict get $sums $leaf] + $time : $time}]
+        dict incr counts $leaf
+      }
+      if {$count == 0} continue
+      set mean [expr {$total / $count}]
+      dict for {leaf sum} $sums {
+        dict set offsets $leaf [expr {$sum / [dict get $counts $leaf] - $mean}]
+      }
+    }
+    return $offsets
+  }
+
+  # Of the groups nearest the chain's port end, the first whose leaf lies
+  # within the window of the mean, else the nearest to the mean
+  proc port_group {groups offsets window} {
+    set best -1
+    set best_offset 1e9
+    set index 0
+    foreach group [lrange $groups 0 7] {
+      set leaf [[[[lindex $group 0 0 0] findITerm CLK] getNet] getName]
+      set offset [expr {[dict exists $offsets $leaf] ? abs([dict get $offsets $leaf]) : 1e9}]
+      if {$offset <= $window} {
+        return $index
+      }
+      if {$offset < $best_offset} {
+        set best $index
+        set best_offset $offset
+      }
+      incr index
+    }
+    return $best
+  }
+
   # Shift order of one chain's flops, leaf by leaf
-  proc leaf_order {flops} {
+  proc leaf_order {flops offsets} {
     set xs {}
     foreach flop $flops {
       lappend xs [lindex [$flop getLocation] 0]
@@ -138,13 +190,25 @@ namespace eval scan_order {
         lappend east $entry
       }
     }
+    # The first and last flops are port registers, so the chain starts and
+    # ends on a leaf near the mean arrival.
+    set west [lsort -integer -index 2 $west]
+    set head [port_group $west $offsets 15.0]
+    if {$head > 0} {
+      set west [linsert [lreplace $west $head $head] 0 [lindex $west $head]]
+    }
+    set east [lsort -integer -index 2 $east]
+    set tail [port_group $east $offsets 15.0]
+    if {$tail > 0} {
+      set east [linsert [lreplace $east $tail $tail] 0 [lindex $east $tail]]
+    }
     set order {}
-    foreach group [lsort -integer -index 2 $west] {
+    foreach group $west {
       foreach entry [lsort -integer -index 2 [lindex $group 0]] {
         lappend order [lindex $entry 0]
       }
     }
-    foreach group [lsort -integer -decreasing -index 2 $east] {
+    foreach group [lreverse $east] {
       foreach entry [lsort -integer -decreasing -index 2 [lindex $group 0]] {
         lappend order [lindex $entry 0]
       }
@@ -211,13 +275,14 @@ namespace eval scan_order {
   # Within a chain the leaves run up the west half of its strip and down the
   # east half, as the location order does, and each leaf's registers follow the
   # same direction. A chain still does not end on a synchronizer's first stage.
-  proc reorder {chains} {
+  proc reorder {chains corner} {
     set block [ord::get_db_block]
+    set offsets [leaf_offsets $corner]
     set before 0
     set after 0
     for {set chain 0} {$chain < $chains} {incr chain} {
       lassign [trace $block $chain] flops head tail
-      set order [leaf_order $flops]
+      set order [leaf_order $flops $offsets]
       if {[llength $order] != [llength $flops]} {
         error "chain $chain: order lost flops"
       }

@@ -73,3 +73,53 @@ The ten port registers that remained more than 30 ps from the mean are moved
 to nearer leaves at the start of the global-route stage, which left one
 (``u_core_reset_sync.stage1``, +44 ps) with no better leaf within 60 um.
 That register still misses the 30 ps window.
+
+Scan chains in leaf order
+-------------------------
+
+At ``BATCH_LINES`` = 16 the tree stage read about 250 ps of skew, which we
+first took for a gap between gated and free branches. That figure mixed the
+corners, since the session had SS and FF loaded: its minimum (158 ps) was an
+FF arrival and its maximum (393 ps) an SS one. Read at SS alone on the trial 4
+tree, the 7,145 ``core_clk`` registers arrive between 291 and 357 ps (mean
+333 ps, standard deviation 10 ps), the 6,968 behind clock gates and the 177
+without one alike. The balanced levels work as intended.
+
+The hold cells had another cause. Of the 6,013 that the functional repair
+inserted on trial 4, 4,968 sat in front of an SI pin, and the shift repair
+added 5,392 more, nearly all on SI pins too. The chains are stitched by
+location before the tree exists, and the tree then clusters each gate's
+registers onto leaves of their own, so 6,002 of the 7,271 chain hops joined
+two leaves. Read before repair at FF::
+
+  hops inside one leaf     1,269   worst hold slack +13.8 ps, none under 10 ps
+  hops between leaves      6,002   4,229 under 10 ps, 921 negative, worst -41 ps
+
+``flow/scan_order.tcl`` now runs after the tree. It keeps each chain's flops
+and ports, orders them leaf by leaf in the same up-and-down walk of the
+strip, and keeps a synchronizer's first stage off the chain's end. On the
+current RTL it left 1,508 hops between leaves of 5,973. A hop inside one leaf
+still has 13 to 20 ps of hold slack at FF (4,088 of 5,749 between 15 and
+20 ps), so a 20 ps margin paid about 4,000 cells for those hops alone. Every
+stage now repairs hold to 10 ps and leaves what extraction shows to the ECO
+stage.
+
+=============================== ============== ============== ==============
+current RTL                     location order leaf order,    leaf order,
+                                (10 / 20 ps)   20 ps          10 ps
+=============================== ============== ============== ==============
+hold cells, tree stage          6,089          8,054          2,372
+of them on SI pins              4,855          6,192          .
+hold cells, shift stage         5,421          not run        57
+all hold cells on SI pins       .              .              936
+utilization after shift         55%            54% (tree)     52%
+setup WNS after tree repair     +3.5 ps        +3.5 ps        +3.5 ps
+hold WNS after shift, FF        19.5 ps        .              10.0 ps
+=============================== ============== ============== ==============
+
+The first column is the tree stage as committed before this change (10 ps
+in the tree stage, 20 ps in the shift stage). The port registers stay
+within 30 ps of the mean at SS in every column (worst 29.7 ps in the first
+and 27.4 ps in the last). These figures come from
+placement estimates with the macros' typical-only view, so the SRAM paths in
+them are estimates.
