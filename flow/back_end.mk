@@ -11,7 +11,7 @@ BE_SETUP := flow/be_setup.tcl $(SDC_FUNC) constraints/elara_adi.shift.sdc
 BE_PYTHON ?= $(PYTHON_EXE)
 DESIGN := elara_adi
 
-.PHONY: cts route final views scan-check layer-check slvt-check
+.PHONY: cts route final views scan-check layer-check slvt-check final-picture eco
 
 # Stage databases
 # The root stage macro carries NUM_CORES into its command, so the back-end
@@ -29,13 +29,18 @@ $(eval $(call be_stage,5_1_grt,$(FLOW_BUILD)/4_2_shift.odb,be_grt))
 $(eval $(call be_stage,5_2_route,$(FLOW_BUILD)/5_1_grt.odb,be_route))
 $(eval $(call be_stage,5_3_fill,$(FLOW_BUILD)/5_2_route.odb,be_fill))
 
-# Timing ECO on extracted parasitics, functional mode then shift, each with
-# its own incremental route
+$(eval $(call be_stage,6_final,$(FLOW_BUILD)/5_3_fill.odb,be_finish))
+
+# Timing ECO on extracted parasitics, functional mode then shift
+# Not in the chain to the final files: on the first routed layout its
+# incremental route counted 1,649,378 markers after its first pass, so the
+# stage serves to read the extracted misses until that is mended.
 $(eval $(call be_stage,6_1_eco,$(FLOW_BUILD)/5_3_fill.odb,be_eco,\
   BE_MODE=func BE_ECO_INPUT=$(FLOW_BUILD)/5_3_fill.odb BE_ECO_OUTPUT=$(FLOW_BUILD)/6_1_eco.odb))
 $(eval $(call be_stage,6_2_eco,$(FLOW_BUILD)/6_1_eco.odb,be_eco,\
   BE_MODE=shift BE_ECO_INPUT=$(FLOW_BUILD)/6_1_eco.odb BE_ECO_OUTPUT=$(FLOW_BUILD)/6_2_eco.odb))
-$(eval $(call be_stage,6_final,$(FLOW_BUILD)/6_2_eco.odb,be_finish,BE_FINISH_INPUT=$(FLOW_BUILD)/6_2_eco.odb))
+
+eco: $(FLOW_BUILD)/6_2_eco.odb
 
 cts: $(FLOW_BUILD)/4_2_shift.odb
 
@@ -136,3 +141,9 @@ layer-check: $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).def
 slvt-check: $(FINAL_DIR)/$(DESIGN).v
 	$(PYTHON) scripts/slvt_share.py $<
 
+
+# Picture of the routed layout
+final-picture: $(FLOW_BUILD)/final.png
+
+$(FLOW_BUILD)/final.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $< $@ $(LEFS) --width 720

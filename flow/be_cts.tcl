@@ -23,11 +23,22 @@ buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 report_net -digits 1 scan_en
+
+# Core reset synchronizer beside its second stage
+# The placer pulls the first stage to the rst_n pin on the south edge, about
+# 55 um from the rest of its clock leaf, and its clock slew at TT came out at
+# 61.7 ps against 60 allowed. Its only load is the second stage, and rst_n has
+# a 1.25 ns budget that ignores clock latency, so it is moved to the second
+# stage before the tree is built.
+set first_stage [$block findInst {u_core_reset_sync.stage1$_DFF_P_}]
+set second_stage [$block findInst {u_core_reset_sync.reset_out$_DFF_P_}]
+$first_stage setLocation {*}[$second_stage getLocation]
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
 # Macro clock pins off the tree
-# The tree builder would put the ten SRAMs on a macro tree of their own and
+# The tree builder would put the SRAMs on a macro tree of their own and
 # clock them well before their flops. They are taken off before the tree is
 # built and hung on the nearest register leaf of their own clock after it.
 set macro_clocks {}

@@ -61,11 +61,15 @@ The leaf order had started chain 7 on a leaf 12 ps after the mean, and the
 hop lost 24 ps between the placement estimate of the shift stage and the
 extracted wires. The chain ends are port registers, so the tree stage now
 starts and ends each chain on a leaf within 15 ps of the mean where one is
-among the eight leaf groups nearest the south end. Two ECO stages then repair
-the routed database on its own extracted parasitics, the functional mode
-(setup and hold) and then the shift mode (hold), each with an incremental
-route. Run on this layout in the shift mode alone, the ECO inserted 7 hold
-buffers and rerouted 14 nets.
+among the eight leaf groups nearest the south end.
+
+We also wrote an ECO stage (``flow/be_eco.tcl``) that repairs the routed
+database on its own extracted parasitics, one mode a run. Run on this layout
+in the shift mode, it inserted 7 hold buffers and marked 14 nets for routing,
+but its incremental detailed route counted 1,649,378 markers after its first
+pass (25 minutes on three threads) and was stopped. The stage therefore stays
+out of the chain to the final files (``make eco`` runs it alone) until the
+incremental route is mended.
 
 Unchecked
 ---------

@@ -12,34 +12,38 @@ about 50,000 placed cells, four line-buffer and eight corner-turn SRAM macros.
 *Placed layout at BATCH_LINES = 16 (run [trial 5](runs/place.rst)): cells
 grey, macros green, M6 straps purple, M7 straps red.*
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through detailed placement are in place and meet the placement target. The
-back end reaches GDS on a trial layout at BATCH_LINES = 8, and at 16 it has
-been taken through global route. Detailed routing, a clean GDS of the current
-RTL and the whole sign-off run are the open work; see
+**Status: not signed off.** The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+The first routed layout of the current RTL went through a whole sign-off run
+in both modes, which ended in `SIGNOFF FAIL` on three faults of the flow
+(an unbuffered `scan_en`, one chain start, one clock slew). DRC, LVS,
+routing, IR drop, power, equivalence, gate simulation, coverage and mutants
+passed. The flow fixes are committed, and their layout is the open work; see
 [Open items](#open-items).
 
 ## Targets and results
 
 Each figure names the run that made it. Figures on paths that start or end at
-an SRAM rest on the macros' typical-only timing view and are estimates.
+an SRAM, power and IR drop rest on the macros' abstract, typical-only models
+and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS with OCV | placed WNS -54.8 ps, TNS -2,177 ps (trial target no worse than -62 ps); -0.7 ps after tree and global-route repair on trial 4 | trial 5 (RTL 3298a00), back end of trial 4 (3ed3281); estimates, macro paths |
-| setup / hold uncertainty | 35 / 8 ps | in the SDC, `sdc` passes in `signoff --early` | d805d3a |
-| port budgets | ingress 560 ps, router 810 ps, APB 4 ns | in the SDC, `sdc` passes in `signoff --early` | d805d3a |
-| throughput | 1 point per cycle | 1.0000 (bench `workload`), and at B = 8 and 16 (`scripts/batch_lines.py`) | 9fd3705 |
-| placed cells | about 50,000 | 49,019 | trial 5 |
+| core clock | 800 MHz (1.25 ns) at SS with OCV | routed and extracted: setup -226.75 ps on 2 endpoints (`scan_en` slew), hold -15.6 ps on 1 | [signoff_first](runs/signoff_first.rst), scripts 6df378d |
+| setup / hold uncertainty | 35 / 8 ps | in the SDC, `sdc` passes | signoff_first |
+| port budgets | ingress 560 ps, router 810 ps, APB 4 ns | in the SDC, `sdc` passes; port registers within 30 ps of the mean | signoff_first |
+| throughput | 1 point per cycle | 1.0000 (bench `workload`), and at B = 8 and 16 (`scripts/batch_lines.py`) | signoff_first, 9fd3705 |
+| placed cells | about 50,000 | 52,990 routed (49,019 placed) | signoff_first, trial 5 |
 | starting utilization | 50% | 50.01% | trial 5 |
-| outline | about 1.6:1 | die 203.850 x 127.440 um, 1.600 | trial 5 |
+| outline | about 1.6:1 | die 203.850 x 127.440 um (25,979 um2), 1.600 | signoff_first |
 | SLVT share | at most 32% | 19.0% placed; 13.3% on the routed B = 8 trial | trial 5, back-end trial |
 | grid on M6 / M7 tracks | at most 30% | 10.4% / 9.6% placed; 10.8% / 10.2% on the B = 8 trial GDS (`scripts/check_layers.py`) | trial 5, back-end trial |
-| nothing above M7 | no shape, pin or via | none on the B = 8 trial GDS and DEF | back-end trial |
-| static IR drop | at most 3% per rail | not measured yet | open |
-| sign-off, both modes | SIGNOFF PASS | no whole run on a routed layout of the current RTL yet | open |
-| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | 9fd3705 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 9fd3705 |
+| nothing above M7 | no shape, pin or via | `routing` finds no net above M7 | signoff_first |
+| static IR drop | at most 3% per rail | 0.92% (6.41 mV), estimate | signoff_first |
+| power | (reported) | 96.86 mW at TT on the workload, estimate | signoff_first |
+| DRC, LVS, routing | clean | pass (0 markers judged, 0 shorts, 0 opens) | signoff_first |
+| sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, clocks | signoff_first |
+| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | signoff_first |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff_first |
 
 ## Tools
 
@@ -70,7 +74,10 @@ stitched global placement with `scripts/check_floorplan.py` and `signoff run
 | `make synth` | ORFS synthesis, `build/flow/results/1_synth.v` |
 | `make place` | floorplan, macros, pins, grid, scan swap, global placement, stitching, detailed placement |
 | `make cts route final` | clock tree, routing, fill, final database, DEF, netlist, SPEF and GDS |
-| `make views` | hand-off views under `build/views/` |
+| `make views` | hand-off views under `build/views/`: GDS, M1-to-M7 LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and both SDCs |
+| `make signoff` | everything from a clean checkout to GDS, the project's own checks, then the whole `signoff` run |
+| `make eco` | the ECO stages on the filled database (not in the chain to the final files) |
+| `make final-picture` | `build/flow/final.png` of the routed layout |
 | `make bench` | the testbench under `signoff` |
 
 `build/` may be a link to a cache folder. Nothing in it is committed.
@@ -86,18 +93,18 @@ stitched global placement with `scripts/check_floorplan.py` and `signoff run
 
 ## Open items
 
-The items that a run has shown to miss stand in `signoff/pending` with their
-figures. Beyond them:
+The misses of the last whole sign-off run stand in `signoff/pending` with
+their figures. Beyond them:
 
-- Detailed routing of the current RTL, its GDS and the whole sign-off run in
-  both modes have not been run. The B = 8 trial route stopped after two
-  passes with 1,832 router markers (runs/be_detail_route.rst).
-- The clock tree leaves about 250 ps of skew between gated and free branches,
-  which costs about 11,000 hold cells (runs/back_end.rst).
-- Stage B1 (line-buffer macro to the back-substitution FMA) is the worst
-  placed stage (runs/place.rst).
-- IR drop, power, DRC, LVS, gate simulation and equivalence have not been run
-  on the current design. The scan shift simulation has run on the B = 8 tree
-  netlist only.
+- The layout with the flow fixes (buffered `scan_en`, chain ends near the
+  clock mean, the reset synchronizer moved) has not been through sign-off.
+- The ECO stage (`make eco`) reads extracted misses but its incremental route
+  does not converge (1,649,378 markers after its first pass), so it is not in
+  the chain to the final files.
+- The scan shift simulation, layer check and SLVT share have not run on a
+  routed layout of the current RTL.
+- The SDC sets no `set_max_transition -clock_path`, so the project's own
+  clock-slew script does not apply. `signoff`'s clock slew (60 ps at TT)
+  covers the clock pins.
 - This block is one flat level, so flat timing across a hierarchy does not
   apply.
