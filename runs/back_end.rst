@@ -51,11 +51,11 @@ database    input        setup WNS  setup TNS  hold WNS   overflow   DRC       a
 5_1_grt     4_2_shift    -0.7 ps    -0.7 ps    16.4 ps    0          .         13,292 um2
 =========== ============ ========== ========== ========== ========== ========= ==========
 
-The tree leaves about 250 ps of skew between gated and free branches at SS,
-as at B = 8, and hold repair paid for it with 6,013 delay cells in the
-functional mode and 5,392 more in shift, mostly on the direct QN-to-SI scan
-hops. Utilization rose from 51% to 55%. Balancing the gated branches is the
-cause to fix, ahead of any further hold margin. Global route has no overflow.
+The tree stage read about 250 ps of skew, but that figure mixed the SS and FF
+corners (:doc:`be_clock_tree`). At SS alone the registers arrive within 66 ps
+of one another. Most of the 6,013 functional and 5,392 shift delay cells sat
+on chain hops between clock leaves, and utilization rose from 51% to 55%.
+Global route has no overflow.
 Detailed routing of this database did not finish in the session. On four
 threads the router's own counts were::
 
@@ -71,3 +71,11 @@ shifted through``, in 3 min 39 s.
 
 Records: :doc:`be_clock_tree`, :doc:`be_shift_timing`, :doc:`be_global_route`,
 :doc:`be_detail_route`, :doc:`be_checks`.
+
+Current RTL
+-----------
+
+The current RTL (3298a00) was routed with the chains in leaf order and a
+10 ps hold margin, which needed 2,429 delay cells in both modes and routed
+with no marker in six passes. Its stages, its extracted timing and the fixes
+that it called for are in :doc:`route_first`.
