@@ -48,6 +48,7 @@ run                      stage reached      WNS (ps) TNS (ps) hold (ps) overflow
 :doc:`trial16_place`     detailed placement -27.6    -786     -4.7      .        .   12,162     49,733
 :doc:`place`             detailed placement -54.8    -2,177   -4.6      .        .   12,113     49,019
 :doc:`route_first`       final, extracted   -226.8   -269.2   -2.6      0        0   12,584     52,990
+:doc:`signoff_second`    final, extracted   +21.5    0        +1.4      0        0   12,635     53,106
 ======================== ================== ======== ======== ========= ======== === ========== ======
 
 Trial 1 stopped at the constraint check ahead of the placer, and trial 2 did
@@ -58,7 +59,9 @@ The :doc:`route_first` row is read from the extracted SPEF with propagated
 clocks, and its slack misses come from the flow (an unbuffered ``scan_en``),
 not the RTL. The back-end stages are recorded in :doc:`back_end` and
 :doc:`be_clock_tree`, the whole sign-off run in :doc:`signoff_first`, and the
-freeze of the RTL and the outline in :doc:`rtl_freeze`.
+freeze of the RTL and the outline in :doc:`rtl_freeze`. The
+:doc:`signoff_second` row carries the flow fixes, and sign-off's own figures
+for it are in that record.
 
 The netlist changed between the runs, because the RTL was still being edited,
 so only the last row is one netlist from synthesis to placement. Its RTL is
