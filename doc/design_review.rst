@@ -6,8 +6,11 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
 Each finding below names the failing case, the fix taken into the plan, and
 the test or run that covers it. A row stays open until that test or run exists
-and passes. Every row's test or run passes on the current design except
-DR-11, whose sign-off ``ir`` and routed ``timing`` have not run yet.
+and passes. Every row's test or run passes on the current design. DR-11 was
+judged by the whole sign-off run on the routed layout (runs/signoff_second.rst):
+``ir`` read 0.92% at the workload's power plus the macros, and the ``out_ready``
+budget and the port checks passed, while ``slack`` still misses hold at one
+scan input, which none of DR-11's points concerns.
 
 First review
 ------------
@@ -120,7 +123,8 @@ First review
      - low
      - IR drop judged at the logic's workload power plus the macros, ``clk``
        at about 0.35 of the south edge, ``out_ready`` budget restated.
-     - sign-off ``ir`` and ``timing`` in the first full pass (open)
+     - sign-off ``ir`` (0.92%) and ``sdc`` and ``clocks`` on the routed
+       layout (runs/signoff_second.rst)
 
 Second review
 -------------
