@@ -181,6 +181,7 @@ report_slack "after tree"
 # about 4,000 delay cells on those hops alone. The fakeram inputs carry 50 ps
 # of hold at every corner. Hold misses that extraction shows are left to the
 # ECO stage.
+tighten_scan_input_hold
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose

@@ -32,7 +32,10 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # Repair on global-route parasitics
-repair_design
+# Slew gets 10% of margin, because the routed layout read 0.3223 ns on 11
+# pins against the 0.32 ns limit after a repair without one.
+tighten_scan_input_hold
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 

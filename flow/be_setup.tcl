@@ -67,6 +67,24 @@ proc time_shift_through_gates {} {
   puts "shift mode: scan_en case analysis moved to [llength $scan_enables] flop SE pins"
 }
 
+# Scan inputs with extra hold margin
+# The port budgets count from the register nearest the clock's mean, and on
+# the routed layouts that mean came out about 22 ps earlier than the tree
+# stage estimated. A scan input reaches its first SI pin through one buffer,
+# so scan_in[7] missed hold by 9.8 ps after extraction. In the flow's own
+# sessions the core-clock scan inputs take a min delay of -25 ps, so that
+# hold repair leaves room for that shift. Sign-off reads the SDC's 0.
+proc tighten_scan_input_hold {} {
+  set ports {}
+  foreach port [get_ports -filter "direction == input" scan_in*] {
+    if {[get_full_name $port] ne "scan_in\[$::apb_chain\]"} {
+      lappend ports $port
+    }
+  }
+  set_input_delay {*}[at_mean_arrival core_clk] -min -25 $ports
+  puts "scan inputs: min input delay -25 ps on [llength $ports] ports"
+}
+
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7

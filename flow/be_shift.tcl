@@ -6,6 +6,7 @@ read_corners {SS FF}
 read_constraints $shift_sdc 1
 
 time_shift_through_gates
+tighten_scan_input_hold
 estimate_parasitics -placement
 
 report_slack "shift before repair"
