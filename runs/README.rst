@@ -49,6 +49,7 @@ run                      stage reached      WNS (ps) TNS (ps) hold (ps) overflow
 :doc:`place`             detailed placement -54.8    -2,177   -4.6      .        .   12,113     49,019
 :doc:`route_first`       final, extracted   -226.8   -269.2   -2.6      0        0   12,584     52,990
 :doc:`signoff_second`    final, extracted   +21.5    0        +1.4      0        0   12,635     53,106
+:doc:`signoff_third`     final, extracted   +16.6    0        +5.6      0        0   12,640     53,162
 ======================== ================== ======== ======== ========= ======== === ========== ======
 
 Trial 1 stopped at the constraint check ahead of the placer, and trial 2 did
@@ -61,7 +62,8 @@ not the RTL. The back-end stages are recorded in :doc:`back_end` and
 :doc:`be_clock_tree`, the whole sign-off run in :doc:`signoff_first`, and the
 freeze of the RTL and the outline in :doc:`rtl_freeze`. The
 :doc:`signoff_second` row carries the flow fixes, and sign-off's own figures
-for it are in that record.
+for it are in that record. :doc:`signoff_third` is the layout that passed
+sign-off in both modes.
 
 The netlist changed between the runs, because the RTL was still being edited,
 so only the last row is one netlist from synthesis to placement. Its RTL is

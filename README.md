@@ -7,47 +7,43 @@ sends the solutions to the NoC router transposed, one point per cycle at
 800 MHz. It is a flat block on ASAP7 with the metal stack trimmed to M1 to M7:
 about 50,000 placed cells, four line-buffer and eight corner-turn SRAM macros.
 
+**Status: signed off.** The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+The third routed layout went through a whole sign-off run in both modes at
+SS, TT and FF, which gave `SIGNOFF PASS` with nothing pending
+([runs/signoff_third.rst](runs/signoff_third.rst)), and the project's own
+checks passed on it. Power, IR drop and every SRAM path rest on the macros'
+abstract, typical-only models, so those figures are estimates.
+
 ![placed layout](runs/place.png)
 
 *Placed layout at BATCH_LINES = 16 (run [trial 5](runs/place.rst)): cells
 grey, macros green, M6 straps purple, M7 straps red.*
 
-**Status: not signed off.** The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-The routed layout went through a whole sign-off run in both modes
-([runs/signoff_second.rst](runs/signoff_second.rst)), which left two small
-misses open: hold at one scan input (-9.83 ps) and the slew on 11 pins
-(0.3223 ns against 0.32 ns at SS). Setup is met at every corner (+22.5 ps at
-SS), and DRC, LVS, routing, clocks, IR drop, power, equivalence, gate
-simulation, crossings, coverage and mutants passed. The verdict reads
-`SIGNOFF FAIL` only because a pending row of the first run had gone stale;
-see [Open items](#open-items).
-
 ## Targets and results
 
 Each figure names the run that made it. Figures on paths that start or end at
-an SRAM, power and IR drop rest on the macros' abstract, typical-only models
-and are estimates.
+an SRAM, power and IR drop are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS with OCV | setup +22.5 ps at SS, +140.6 at TT, +201.0 at FF; hold -9.83 ps on one endpoint (`scan_in[7]`), met elsewhere | [signoff_second](runs/signoff_second.rst) |
-| setup / hold uncertainty | 35 / 8 ps | in the SDC, `sdc` passes | signoff_second |
-| port budgets | ingress 560 ps, router 810 ps, APB 4 ns | in the SDC, `sdc` passes; port registers within 22.5 ps of the mean | signoff_second |
-| throughput | 1 point per cycle | 1.0000 (bench `workload`), and at B = 8 and 16 (`scripts/batch_lines.py`) | signoff_second |
-| placed cells | about 50,000 | 53,106 routed (49,019 placed) | signoff_second, trial 5 |
+| core clock | 800 MHz (1.25 ns) at SS with OCV | setup +28.3 ps at SS, +136.0 at TT, +197.0 at FF; hold +24.4 / +13.0 / +5.6 ps, both modes | [signoff_third](runs/signoff_third.rst) |
+| setup / hold uncertainty | 35 / 8 ps | in the SDC, `sdc` passes | signoff_third |
+| port budgets | ingress 560 ps, router 810 ps, APB 4 ns | in the SDC, `sdc` passes; port registers within 21.3 ps of the mean | signoff_third |
+| throughput | 1 point per cycle | 1.0000 (bench `workload`), and at B = 8 and 16 (`scripts/batch_lines.py`) | signoff_third |
+| placed cells | about 50,000 | 53,162 routed (49,019 placed) | signoff_third, trial 5 |
 | starting utilization | 50% | 50.01% | trial 5 |
-| outline | about 1.6:1 | die 203.850 x 127.440 um (25,979 um2), 1.600 | signoff_second |
-| SLVT share | at most 32% | 17.9% (`scripts/slvt_share.py`) | signoff_second |
-| grid on M6 / M7 tracks | at most 30% | 10.8% / 10.0% (`scripts/check_layers.py`) | signoff_second |
-| nothing above M7 | no shape, pin or via | none in the GDS and DEF | signoff_second |
-| static IR drop | at most 3% per rail | 0.92% (6.42 mV), estimate | signoff_second |
-| power | (reported) | 96.85 mW at TT on the workload, estimate | signoff_second |
-| DRC, LVS, routing | clean | pass (0 markers judged, 0 shorts, 0 opens) | signoff_second |
-| clock slew | at most 60 ps at TT | 45.4 ps | signoff_second |
-| scan | 16 chains, shift through every chain | passes on the final netlist (`scripts/scan_shift.py`) | signoff_second |
-| sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical open, clocks on a stale row | signoff_second |
-| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | signoff_second |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff_second |
+| outline | about 1.6:1 | die 203.850 x 127.440 um (25,979 um2), 1.600 | signoff_third |
+| SLVT share | at most 32% | 17.8% (`scripts/slvt_share.py`) | signoff_third |
+| grid on M6 / M7 tracks | at most 30% | 10.8% / 10.0% (`scripts/check_layers.py`) | signoff_third |
+| nothing above M7 | no shape, pin or via | none in the GDS and DEF | signoff_third |
+| static IR drop | at most 3% per rail | 0.92% (6.42 mV), estimate | signoff_third |
+| power | (reported) | 96.85 mW at TT on the workload, estimate | signoff_third |
+| DRC, LVS, routing | clean | pass (0 markers judged, 0 shorts, 0 opens) | signoff_third |
+| clock slew | at most 60 ps at TT | 47.7 ps | signoff_third |
+| scan | 16 chains, shift through every chain | passes on the final netlist (`scripts/scan_shift.py`) | signoff_third |
+| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS | signoff_third |
+| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | signoff_third |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff_third |
 
 ## Tools
 
@@ -97,12 +93,11 @@ stitched global placement with `scripts/check_floorplan.py` and `signoff run
 
 ## Open items
 
-The misses of the last whole sign-off run stand in `signoff/pending` with
-their figures. Beyond them:
+`signoff/pending` is empty. Beyond the sign-off checks:
 
 - The ECO stage (`make eco`) reads extracted misses, but its incremental
   route does not converge (1,649,378 markers after its first pass), so it is
-  not in the chain to the final files, and the last misses are fixed in the
+  not in the chain to the final files, and the last misses were fixed in the
   flow instead.
 - The SDC sets no `set_max_transition -clock_path`, so the project's own
   clock-slew script does not apply. `signoff`'s clock slew (60 ps at TT)
