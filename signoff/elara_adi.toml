@@ -115,9 +115,3 @@ workload = "test=workload"
 patch = "tests/faults/egress_lost_reset.patch"
 command = "sh tests/xcheck/run.sh"
 says = "XCHECK FAIL"
-
-# Outline at RTL freeze: 203.850 x 127.440 um at 50% starting utilization
-[[goal]]
-figure = "die_area_um2"
-min = 25950
-max = 26000
