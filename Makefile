@@ -8,6 +8,7 @@ BUILD := build
 PLATFORM_M7 := $(abspath $(BUILD))/platform/asap7_m7
 PLATFORM_DIR ?= $(PLATFORM_M7)
 FLOW_BUILD := $(abspath $(BUILD))/flow
+# Threads of every OpenROAD stage, front and back end, and of sign-off
 NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 BATCH_LINES ?= 16
@@ -21,11 +22,37 @@ SIGNOFF_CONFIG := signoff/elara_adi.toml
 .PHONY: all platform synth floorplan place picture ci-flow bench
 all: place
 
-# Trimmed platform
-platform: $(PLATFORM_M7)/config.mk
+# Stage inputs by content
+# A stage depends on a manifest of its inputs' content, its command and the
+# tool's version. The manifest is rewritten only when one of them changes, so
+# a new checkout over a kept build folder reruns nothing, and a changed line
+# reruns its stage and the stages after it.
+STAMPS := $(abspath $(BUILD))/stamps
+CONTENT_STAMP := $(PYTHON) scripts/content_stamp.py
+OPENROAD_VERSION := openroad $(shell openroad -version 2>/dev/null)
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+SDC_HELPER := /opt/signoff/sdc.tcl
 
-$(PLATFORM_M7)/config.mk: tech/make_platform.py
+# stage_inputs NAME, input files, settings text
+squote := '
+shell_quote = '$(subst $(squote),$(squote)\$(squote)$(squote),$(1))'
+define stage_inputs
+$(STAMPS)/$(1).inputs: $(2) scripts/content_stamp.py
+	$(CONTENT_STAMP) $$@ --text $(call shell_quote,$(3)) $(2)
+endef
+
+# Trimmed platform
+# Stages read the platform through the manifest of its generated files.
+PLATFORM_STAMP := $(STAMPS)/platform.content
+platform: $(PLATFORM_STAMP)
+
+$(eval $(call stage_inputs,platform,tech/make_platform.py $(FLOW_HOME)/platforms/asap7,$(PYTHON)))
+$(PLATFORM_M7)/config.mk: $(STAMPS)/platform.inputs
 	$(PYTHON) tech/make_platform.py $(PLATFORM_M7)
+
+$(PLATFORM_STAMP): $(PLATFORM_M7)/config.mk scripts/content_stamp.py
+	$(CONTENT_STAMP) $@ $(PLATFORM_M7)
 
 # Synthesis by ORFS
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4 is added here on the
@@ -45,10 +72,13 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
 
 SYNTH_NETLIST := $(FLOW_BUILD)/results/1_synth.v
+SYNTH_INPUTS := $(RTL) $(SDC_FUNC) $(SDC_HELPER) flow/config.mk $(PLATFORM_STAMP) \
+  $(wildcard $(FLOW_HOME)/scripts/synth*.tcl)
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL) $(SDC_FUNC) flow/config.mk $(PLATFORM_DIR)/config.mk
+$(eval $(call stage_inputs,1_synth,$(SYNTH_INPUTS),$(YOSYS_VERSION) $(ORFS)))
+$(SYNTH_NETLIST): $(STAMPS)/1_synth.inputs
 	$(ORFS) clean_synth
 	$(ORFS) $(FLOW_BUILD)/results/1_2_yosys.v
 	sha1sum $(RTL) > $(FLOW_BUILD)/results/rtl.sha1
@@ -61,21 +91,23 @@ OPENROAD := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NU
   SDC_FUNC=$(SDC_FUNC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   openroad -no_init -exit -threads $(NUM_CORES)
 
+# stage NAME, previous database, script, other inputs
 define stage
-$(FLOW_BUILD)/$(1).odb: $(2) flow/$(3).tcl flow/setup.tcl $(4)
+$(eval $(call stage_inputs,$(1),$(2) flow/$(3).tcl flow/setup.tcl $(PLATFORM_STAMP) $(4),$(OPENROAD_VERSION) $(OPENROAD)))
+$(FLOW_BUILD)/$(1).odb: $(STAMPS)/$(1).inputs
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	$(OPENROAD) flow/$(3).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
 	$(PYTHON) flow/check_log.py $(FLOW_BUILD)/logs/$(1).log
 endef
 
-TIMING := flow/timing.tcl $(SDC_FUNC)
+TIMING := flow/timing.tcl $(SDC_FUNC) $(SDC_HELPER)
 $(eval $(call stage,2_1_scan,$(SYNTH_NETLIST),scan_swap))
 $(eval $(call stage,2_2_floorplan,$(FLOW_BUILD)/2_1_scan.odb,floorplan))
 $(eval $(call stage,2_3_macros,$(FLOW_BUILD)/2_2_floorplan.odb,macros))
 $(eval $(call stage,2_4_pins,$(FLOW_BUILD)/2_3_macros.odb,pins))
 $(eval $(call stage,2_5_pdn,$(FLOW_BUILD)/2_4_pins.odb,pdn,flow/supply.tcl))
 $(eval $(call stage,3_1_global_place,$(FLOW_BUILD)/2_5_pdn.odb,global_place,$(TIMING) flow/supply.tcl))
-$(eval $(call stage,3_2_scan_stitch,$(FLOW_BUILD)/3_1_global_place.odb,scan_stitch))
+$(eval $(call stage,3_2_scan_stitch,$(FLOW_BUILD)/3_1_global_place.odb,scan_stitch,flow/netlist_query.tcl))
 $(eval $(call stage,3_3_place,$(FLOW_BUILD)/3_2_scan_stitch.odb,detail_place,$(TIMING) flow/supply.tcl))
 
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
@@ -111,6 +143,7 @@ unit-tests: platform
 	bash tests/unit_csr/run.sh
 	bash tests/unit_ct/run.sh
 	bash tests/fp/run.sh
+	bash tests/stamp/run.sh
 
 xcheck:
 	sh tests/xcheck/run.sh

@@ -1,13 +1,14 @@
 # Elara-ADI back end: clock tree to GDS, hand-off views and layout checks
 
-BE_CORES := 4
+BE_CORES := $(NUM_CORES)
 BE_OPENROAD := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(BE_CORES) \
   SDC_FUNC=$(SDC_FUNC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   openroad -no_init -exit -threads $(BE_CORES)
 BE_SCRATCH := $(abspath $(BUILD))/be
 FINAL_DIR := $(FLOW_BUILD)/final
 VIEWS_DIR := $(abspath $(BUILD))/views
-BE_SETUP := flow/be_setup.tcl $(SDC_FUNC) constraints/elara_adi.shift.sdc
+BE_SETUP := flow/be_setup.tcl flow/setup.tcl flow/netlist_query.tcl $(SDC_FUNC) constraints/elara_adi.shift.sdc \
+  $(SDC_HELPER) $(PLATFORM_STAMP)
 BE_PYTHON ?= $(PYTHON_EXE)
 DESIGN := elara_adi
 
@@ -15,9 +16,11 @@ DESIGN := elara_adi
 
 # Stage databases
 # The root stage macro carries NUM_CORES into its command, so the back-end
-# stages use one of their own with BE_CORES threads.
+# stages use one of their own with BE_CORES threads and an environment
+# argument of their own.
 define be_stage
-$(FLOW_BUILD)/$(1).odb: $(2) flow/$(3).tcl flow/setup.tcl $(BE_SETUP)
+$(eval $(call stage_inputs,$(1),$(2) flow/$(3).tcl $(BE_SETUP),$(OPENROAD_VERSION) $(4) $(BE_OPENROAD)))
+$(FLOW_BUILD)/$(1).odb: $(STAMPS)/$(1).inputs
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	$(4) $(BE_OPENROAD) flow/$(3).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
 	$(PYTHON) flow/check_log.py $(FLOW_BUILD)/logs/$(1).log
@@ -29,16 +32,15 @@ $(eval $(call be_stage,5_1_grt,$(FLOW_BUILD)/4_2_shift.odb,be_grt))
 $(eval $(call be_stage,5_2_route,$(FLOW_BUILD)/5_1_grt.odb,be_route))
 $(eval $(call be_stage,5_3_fill,$(FLOW_BUILD)/5_2_route.odb,be_fill))
 
-$(eval $(call be_stage,6_final,$(FLOW_BUILD)/5_3_fill.odb,be_finish))
-
 # Timing ECO on extracted parasitics, functional mode then shift
-# Not in the chain to the final files: on the first routed layout its
-# incremental route counted 1,649,378 markers after its first pass, so the
-# stage serves to read the extracted misses until that is mended.
+# Each round repairs what the extracted wires miss and routes the touched
+# nets again. A round that finds nothing to repair writes its input unchanged.
 $(eval $(call be_stage,6_1_eco,$(FLOW_BUILD)/5_3_fill.odb,be_eco,\
   BE_MODE=func BE_ECO_INPUT=$(FLOW_BUILD)/5_3_fill.odb BE_ECO_OUTPUT=$(FLOW_BUILD)/6_1_eco.odb))
 $(eval $(call be_stage,6_2_eco,$(FLOW_BUILD)/6_1_eco.odb,be_eco,\
   BE_MODE=shift BE_ECO_INPUT=$(FLOW_BUILD)/6_1_eco.odb BE_ECO_OUTPUT=$(FLOW_BUILD)/6_2_eco.odb))
+
+$(eval $(call be_stage,6_final,$(FLOW_BUILD)/6_2_eco.odb,be_finish,BE_FINISH_INPUT=$(FLOW_BUILD)/6_2_eco.odb))
 
 eco: $(FLOW_BUILD)/6_2_eco.odb
 
@@ -65,29 +67,40 @@ BE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 BE_GDS_LIBS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BE_SCRATCH)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The LEF paths are resolved through the build folder's link, so that every
+# checkout over one build folder writes the same file.
+$(BE_SCRATCH)/klayout.lyt: $(PLATFORM_STAMP)
 	mkdir -p $(BE_SCRATCH)
-	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(BE_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
-	test $$(grep -o '<lef-files>/' $@ | wc -l) -eq $(words $(BE_LEFS))
+	sed -e "s|<lef-files>.*</lef-files>|$(foreach lef,$(BE_LEFS),<lef-files>$$(realpath $(lef))</lef-files>)|" \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $@.partial
+	test $$(grep -o '<lef-files>/' $@.partial | wc -l) -eq $(words $(BE_LEFS))
+	cmp -s $@.partial $@ && rm $@.partial || mv $@.partial $@
 
-$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def $(BE_SCRATCH)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
-	  -rd design_name=$(DESIGN) \
-	  -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
-	  -rd 'in_files=$(BE_GDS_LIBS)' \
-	  -rd seal_file= \
-	  -rd out_file=$(FINAL_DIR)/$(DESIGN).partial.gds \
-	  -rd tech_file=$(BE_SCRATCH)/klayout.lyt \
-	  -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
+GDS_COMMAND := GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+  -rd design_name=$(DESIGN) \
+  -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
+  -rd 'in_files=$(BE_GDS_LIBS)' \
+  -rd seal_file= \
+  -rd out_file=$(FINAL_DIR)/$(DESIGN).partial.gds \
+  -rd tech_file=$(BE_SCRATCH)/klayout.lyt \
+  -rd layer_map= \
+  -r $(FLOW_HOME)/util/def2stream.py
+
+$(eval $(call stage_inputs,6_gds,$(FINAL_DIR)/$(DESIGN).def $(BE_SCRATCH)/klayout.lyt $(FLOW_HOME)/util/def2stream.py,$(KLAYOUT_VERSION) $(GDS_COMMAND)))
+$(FINAL_DIR)/$(DESIGN).gds: $(STAMPS)/6_gds.inputs
+	$(GDS_COMMAND) 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
 	! grep -q '^\[ERROR\]' $(FLOW_BUILD)/logs/6_gds.log
 	mv $(FINAL_DIR)/$(DESIGN).partial.gds $@
 
 # Final timing at SS and FF in both modes, from the extracted SPEF
-$(FLOW_BUILD)/logs/6_report_%.log: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef flow/be_report.tcl $(BE_SETUP)
-	BE_MODE=$* $(BE_OPENROAD) flow/be_report.tcl 2>&1 | tee $@.tmp
-	$(PYTHON) flow/check_log.py $@.tmp
-	mv $@.tmp $@
+define report_stage
+$(eval $(call stage_inputs,6_report_$(1),$(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef flow/be_report.tcl $(BE_SETUP),$(OPENROAD_VERSION) $(BE_OPENROAD)))
+$(FLOW_BUILD)/logs/6_report_$(1).log: $(STAMPS)/6_report_$(1).inputs
+	BE_MODE=$(1) $(BE_OPENROAD) flow/be_report.tcl 2>&1 | tee $$@.tmp
+	$(PYTHON) flow/check_log.py $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(foreach mode,func shift,$(eval $(call report_stage,$(mode))))
 
 final: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_BUILD)/logs/6_report_func.log $(FLOW_BUILD)/logs/6_report_shift.log
 
@@ -101,16 +114,21 @@ VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$
   $(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEWS_DIR)/$(DESIGN).shift.sdc $(VIEWS_DIR)/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 
-$(BE_SCRATCH)/views.func.sdc: $(SDC_FUNC)
+$(eval $(call stage_inputs,views_sdc,$(SDC_FUNC),grep -v set_driving_cell))
+$(BE_SCRATCH)/views.func.sdc: $(STAMPS)/views_sdc.inputs
 	mkdir -p $(BE_SCRATCH)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' $(SDC_FUNC) > $@
 	! grep -q set_driving_cell $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef $(BE_SCRATCH)/views.func.sdc flow/be_views.tcl $(BE_SETUP)
+define view_stage
+$(eval $(call stage_inputs,7_views_$(1),$(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef $(BE_SCRATCH)/views.func.sdc flow/be_views.tcl $(BE_SETUP),$(OPENROAD_VERSION) $(BE_OPENROAD)))
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(STAMPS)/7_views_$(1).inputs
 	mkdir -p $(VIEWS_DIR)
-	BE_CORNER=$* BE_VIEW_SDC=$(BE_SCRATCH)/views.func.sdc VIEWS_DIR=$(VIEWS_DIR) \
-	  $(BE_OPENROAD) flow/be_views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_views_$*.log
-	test -s $@
+	BE_CORNER=$(1) BE_VIEW_SDC=$(BE_SCRATCH)/views.func.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	  $(BE_OPENROAD) flow/be_views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_views_$(1).log
+	test -s $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stage,$(corner))))
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_SS.lib
 	test -s $@
@@ -123,9 +141,13 @@ $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/%: $(FINAL_DI
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+define sdc_copy
+$(eval $(call stage_inputs,views_$(1)_copy,constraints/$(DESIGN).$(1).sdc,cp))
+$(VIEWS_DIR)/$(DESIGN).$(1).sdc: $(STAMPS)/views_$(1)_copy.inputs
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp constraints/$(DESIGN).$(1).sdc $$@
+endef
+$(foreach mode,func shift,$(eval $(call sdc_copy,$(mode))))
 
 views: $(VIEW_FILES)
 

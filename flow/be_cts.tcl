@@ -24,15 +24,28 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 report_net -digits 1 scan_en
 
-# Core reset synchronizer beside its second stage
-# The placer pulls the first stage to the rst_n pin on the south edge, about
-# 55 um from the rest of its clock leaf, and its clock slew at TT came out at
-# 61.7 ps against 60 allowed. Its only load is the second stage, and rst_n has
-# a 1.25 ns budget that ignores clock latency, so it is moved to the second
-# stage before the tree is built.
-set first_stage [$block findInst {u_core_reset_sync.stage1$_DFF_P_}]
-set second_stage [$block findInst {u_core_reset_sync.reset_out$_DFF_P_}]
-$first_stage setLocation {*}[$second_stage getLocation]
+# Reset synchronizers' first stages beside their second stages
+# The placer pulls a first stage to its reset pin on the south edge, and the
+# core one sat about 55 um from the rest of its clock leaf, where its clock
+# slew at TT came out at 61.7 ps against 60 allowed. A first stage is the one
+# flop that a reset port reaches, and its only load is the second stage. The
+# reset ports carry budgets that ignore clock latency, so each first stage
+# moves onto its second stage before the tree is built.
+foreach port {rst_n presetn} {
+  set first_stages [get_cells -of_objects [get_pins -filter "lib_pin_name == D" [get_fanout -from [get_ports $port] -endpoints_only]]]
+  if {[llength $first_stages] != 1} {
+    error "$port reaches [llength $first_stages] flops, expected one synchronizer first stage"
+  }
+  set output [get_pins -of_objects $first_stages -filter "direction == output"]
+  set second_stages [get_cells -of_objects [get_pins -filter "lib_pin_name == D" [get_fanout -from $output -endpoints_only]]]
+  if {[llength $second_stages] != 1} {
+    error "[get_full_name $first_stages] reaches [llength $second_stages] flops, expected one second stage"
+  }
+  set first_stage [$block findInst [get_full_name $first_stages]]
+  set second_stage [$block findInst [get_full_name $second_stages]]
+  $first_stage setLocation {*}[$second_stage getLocation]
+  puts "$port: [$first_stage getName] moved onto [$second_stage getName]"
+}
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
@@ -96,15 +109,6 @@ proc register_leaves {root_name} {
   return $leaves
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set pins_by_macro {}
 foreach entry $macro_clocks {
@@ -117,7 +121,9 @@ dict for {macro_name entries} $pins_by_macro {
   set best NULL
   set best_distance 0
   foreach leaf [register_leaves $root_name] {
-    set driver [net_driver $leaf]
+    set term [driver_term $leaf]
+    if {$term eq "NULL"} continue
+    set driver [$term getInst]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -176,15 +182,17 @@ report_port_registers
 report_slack "after tree"
 
 # Repair at SS and FF
-# Hold gets 10 ps of margin over sign-off. Every chain hop inside one clock
-# leaf has 13 to 20 ps of hold slack at FF by itself, and a 20 ps margin spent
-# about 4,000 delay cells on those hops alone. The fakeram inputs carry 50 ps
-# of hold at every corner. Hold misses that extraction shows are left to the
-# ECO stage.
+# Hold is repaired to 15 ps here and to 16 ps on global-route parasitics, so
+# that sign-off reads at least 10 ps after extraction. That leaves the chip's
+# flat timing the 4 to 6 ps that it reads worse inside a block, and covers the
+# 4.4 ps that the second routed layout lost at FF from the global-route
+# estimate to the extracted wires. A chain hop inside one clock leaf has 13 to
+# 20 ps of hold slack at FF by itself, so the margin costs delay cells on the
+# hops below 15 ps. The fakeram inputs carry 50 ps of hold at every corner.
 tighten_scan_input_hold
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 
 set flow_dir [file dirname [info script]]
+source $flow_dir/netlist_query.tcl
 set scratch_dir [file join [file dirname $build_dir] be]
 file mkdir $build_dir/reports $build_dir/logs $scratch_dir
 
@@ -67,22 +68,30 @@ proc time_shift_through_gates {} {
   puts "shift mode: scan_en case analysis moved to [llength $scan_enables] flop SE pins"
 }
 
-# Scan inputs with extra hold margin
-# The port budgets count from the register nearest the clock's mean, and on
-# the routed layouts that mean came out about 22 ps earlier than the tree
-# stage estimated. A scan input reaches its first SI pin through one buffer,
-# so scan_in[7] missed hold by 9.8 ps after extraction. In the flow's own
-# sessions the core-clock scan inputs take a min delay of -25 ps, so that
-# hold repair leaves room for that shift. Sign-off reads the SDC's 0.
+# Scan input hold against the port-register window
+# A scan input's budget counts from the register nearest the clock's mean
+# arrival, and the routed tree moves that mean against the estimate (about
+# 22 ps earlier on the second routed layout, which left scan_in[7] 9.8 ps
+# short of hold). Sign-off holds every port register within 30 ps of the
+# mean. In the flow's own sessions each core-clock scan input therefore
+# counts from the clock pin of the flop it feeds, 30 ps early, so that hold
+# repair covers any mean that the port check can pass. Sign-off reads the
+# SDC's own delay.
+set port_window_ps 30
+
 proc tighten_scan_input_hold {} {
-  set ports {}
+  set count 0
   foreach port [get_ports -filter "direction == input" scan_in*] {
-    if {[get_full_name $port] ne "scan_in\[$::apb_chain\]"} {
-      lappend ports $port
+    if {[get_full_name $port] eq "scan_in\[$::apb_chain\]"} continue
+    set flops [get_cells -of_objects [get_fanout -from $port -endpoints_only]]
+    if {[llength $flops] != 1} {
+      error "[get_full_name $port] reaches [llength $flops] flops, expected one chain head"
     }
+    set clock_pin [get_pins -of_objects $flops -filter "is_clock == 1"]
+    set_input_delay -clock core_clk -reference_pin $clock_pin -min -$::port_window_ps $port
+    incr count
   }
-  set_input_delay {*}[at_mean_arrival core_clk] -min -25 $ports
-  puts "scan inputs: min input delay -25 ps on [llength $ports] ports"
+  puts "scan inputs: min input delay -$::port_window_ps ps from the chain head's clock pin on $count ports"
 }
 
 # Routing layers

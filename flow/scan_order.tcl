@@ -1,15 +1,6 @@
 # Scan chain order by clock leaf, after the clock tree
 
 namespace eval scan_order {
-  proc driver {net} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        return $iterm
-      }
-    }
-    return NULL
-  }
-
   proc is_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]
   }
@@ -80,7 +71,7 @@ namespace eval scan_order {
     set tail [list bterm $bterm]
     set tail_net [$bterm getNet]
     while {1} {
-      set source [driver $tail_net]
+      set source [::driver_term $tail_net]
       if {$source eq "NULL" || ![is_buffer [$source getInst]]} break
       set loads [expr {[llength [$tail_net getITerms]] - 1 + [llength [$tail_net getBTerms]]}]
       if {$loads != 1} break
@@ -101,10 +92,6 @@ namespace eval scan_order {
       error "chain $chain: no complete path from scan_in to scan_out"
     }
     return [list $flops $head $tail]
-  }
-
-  proc first_stage {inst} {
-    return [regexp {sync[^.]*\.stage1} [$inst getName]]
   }
 
   # Clock arrival of each leaf net against its clock's mean, in ps
@@ -214,7 +201,7 @@ namespace eval scan_order {
       }
     }
     set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [first_stage [lindex $order $last]]} {
+    while {$last >= 0 && [::synchronizer_first_stage [lindex $order $last]]} {
       incr last -1
     }
     if {$last < 0} {

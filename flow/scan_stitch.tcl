@@ -1,19 +1,11 @@
 # Scan stitching by location: fifteen core_clk chains and one apb_clk chain
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/netlist_query.tcl
 
 read_db $build_dir/3_1_global_place.odb
 read_libraries
 
 set block [ord::get_db_block]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 # Clock domain of a net, traced back through clock gates and buffers to a port
 proc clock_port {net} {
@@ -31,7 +23,7 @@ proc clock_port {net} {
       set port [[lindex $bterms 0] getName]
       break
     }
-    set driver [driver_of $net]
+    set driver [driver_term $net]
     if {$driver eq "NULL"} {
       error "clock net [$start getName] has no driver"
     }
@@ -78,12 +70,6 @@ proc strip_order {entries} {
   return [concat $west $east]
 }
 
-# A chain must not end on a synchronizer's first stage, whose output the
-# crossings check would then see leave the block unsynchronized.
-proc first_stage {inst} {
-  return [regexp {sync[^.]*\.stage1} [$inst getName]]
-}
-
 set core_chains [expr {$scan_chains - 1}]
 set by_x [lsort -integer -index 1 $core_flops]
 set total [llength $by_x]
@@ -102,7 +88,7 @@ dict for {chain entries} $chains {
     lappend flops [lindex $entry 0]
   }
   set last [expr {[llength $flops] - 1}]
-  while {$last >= 0 && [first_stage [lindex $flops $last]]} {
+  while {$last >= 0 && [synchronizer_first_stage [lindex $flops $last]]} {
     incr last -1
   }
   if {$last < 0} {
