@@ -136,10 +136,37 @@ synchronizer as an unconstrained endpoint, although ``set_max_delay`` bounds
 both paths. These four are the only entries that ``check_setup`` may report in
 ``func``.
 
+Hold margin
+-----------
+
+The SDC asks for no more than the 8 ps of hold uncertainty. The block still
+leaves at least 10 ps of hold slack inside at every corner after extraction,
+because the chip's flat timing reads hold inside a block 4 to 6 ps worse than
+the block timed alone (the parasitics at its edge and another clock source).
+The flow gets there with its own hold targets, not with a tighter SDC. The
+tree and shift stages repair hold to 15 ps on placement estimates and the
+global-route stage to 16 ps on routed estimates. On the second routed layout
+the worst FF paths lost 4.4 ps from the global-route estimate to the
+extracted wires, so 16 ps leaves about 11.6 ps. The ECO rounds after fill
+repair what extraction still shows below 10 ps.
+
+The scan inputs of ``core_clk`` need one more step. Their budget counts from
+the register nearest the mean arrival, and the mean moves between the
+estimated tree and the routed one (about 22 ps on the second routed layout),
+while each chain head stays where it is. A repair against the estimated mean
+therefore says little about the routed one. Sign-off holds every port
+register within 30 ps of its clock's mean, so the chain head is never more
+than 30 ps later than the reference. In the flow's own sessions each of those
+ports gets a minimum input delay of -30 ps from the clock pin of the flop that
+it feeds, and hold repair then covers any mean that the port check can pass.
+For a chain head at offset d from the mean, the routed hold slack is the
+flow's figure plus 30 - d, less what extraction changes in the data path.
+Sign-off reads the SDC's own delay of 0 from the mean.
+
 Known limits of OpenSTA in shift
 --------------------------------
 
 With ``scan_en`` held at 1, every ICG has its test enable at 1, and OpenSTA
-then passes no rising edge through it. Our own sessions in ``shift`` leave
+then passes no rising edge through it. Plain sessions in ``shift`` leave
 every register behind a clock gate untimed, while sign-off times them. A flow that repairs timing should read
 the ``func`` SDC, or a copy with ``scan_en`` left free.

@@ -11,7 +11,7 @@ afterwards. Timing is then repaired at SS and FF in one session.
 Macro clock pins
 ----------------
 
-We tried four ways of hanging the macros back on the tree. The first put
+Four ways of hanging the macros back on the tree were tried. The first put
 each clock pin straight on the nearest register leaf net. The nearest leaf
 driver was 29 to 49 um from the pins, and the corner-turn banks arrived last
 of all sinks::
@@ -77,8 +77,8 @@ That register still misses the 30 ps window.
 Scan chains in leaf order
 -------------------------
 
-At ``BATCH_LINES`` = 16 the tree stage read about 250 ps of skew, which we
-first took for a gap between gated and free branches. That figure mixed the
+At ``BATCH_LINES`` = 16 the tree stage read about 250 ps of skew, which was
+first taken for a gap between gated and free branches. That figure mixed the
 corners, since the session had SS and FF loaded: its minimum (158 ps) was an
 FF arrival and its maximum (393 ps) an SS one. Read at SS alone on the trial 4
 tree, the 7,145 ``core_clk`` registers arrive between 291 and 357 ps (mean

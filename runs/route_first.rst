@@ -63,7 +63,7 @@ extracted wires. The chain ends are port registers, so the tree stage now
 starts and ends each chain on a leaf within 15 ps of the mean where one is
 among the eight leaf groups nearest the south end.
 
-We also wrote an ECO stage (``flow/be_eco.tcl``) that repairs the routed
+An ECO stage (``flow/be_eco.tcl``) was also written that repairs the routed
 database on its own extracted parasitics, one mode a run. Run on this layout
 in the shift mode, it inserted 7 hold buffers and marked 14 nets for routing,
 but its incremental detailed route counted 1,649,378 markers after its first
