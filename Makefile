@@ -144,6 +144,7 @@ unit-tests: platform
 	bash tests/unit_ct/run.sh
 	bash tests/fp/run.sh
 	bash tests/stamp/run.sh
+	sh tests/picture/run.sh
 
 xcheck:
 	sh tests/xcheck/run.sh
@@ -159,7 +160,7 @@ ci: function unit-tests xcheck batch-lines ci-flow
 floorplan-check: $(FLOW_BUILD)/3_3_place.odb
 	openroad -python -no_init scripts/check_floorplan.py $< $(PLATFORM_DIR)
 
-signoff: final views floorplan-check scan-check layer-check slvt-check xcheck batch-lines
+signoff: final views final-picture floorplan-check scan-check layer-check slvt-check xcheck batch-lines
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 include flow/back_end.mk

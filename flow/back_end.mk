@@ -165,7 +165,9 @@ slvt-check: $(FINAL_DIR)/$(DESIGN).v
 
 
 # Picture of the routed layout
+# Drawn from the GDS, a few layers at 0.227 um a pixel, in seconds.
 final-picture: $(FLOW_BUILD)/final.png
 
-$(FLOW_BUILD)/final.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py $< $@ $(LEFS) --width 720
+$(eval $(call stage_inputs,final_picture,$(FINAL_DIR)/$(DESIGN).gds flow/route_image.py,$(PYTHON_EXE) --width 900))
+$(FLOW_BUILD)/final.png: $(STAMPS)/final_picture.inputs
+	$(PYTHON_EXE) flow/route_image.py $(FINAL_DIR)/$(DESIGN).gds $@ $(LEFS) --width 900
