@@ -160,7 +160,8 @@ ci: function unit-tests xcheck batch-lines ci-flow
 floorplan-check: $(FLOW_BUILD)/3_3_place.odb
 	openroad -python -no_init scripts/check_floorplan.py $< $(PLATFORM_DIR)
 
-signoff: final views final-picture floorplan-check scan-check layer-check slvt-check xcheck batch-lines
+signoff: final views views-check final-picture floorplan-check scan-check layer-check slvt-check xcheck batch-lines
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 include flow/back_end.mk
+include flow/views.mk

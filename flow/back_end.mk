@@ -111,7 +111,7 @@ final: $(FINAL_DIR)/$(DESIGN).gds $(FLOW_BUILD)/logs/6_report_func.log $(FLOW_BU
 # into every arc of the clock port.
 VIEW_CORNERS := SS TT FF
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef \
-  $(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEWS_DIR)/$(DESIGN).shift.sdc $(VIEWS_DIR)/$(DESIGN).lef \
+  $(VIEWS_DIR)/$(DESIGN).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 
 $(eval $(call stage_inputs,views_sdc,$(SDC_FUNC),grep -v set_driving_cell))
@@ -140,14 +140,6 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
 $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/%: $(FINAL_DIR)/%
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
-
-define sdc_copy
-$(eval $(call stage_inputs,views_$(1)_copy,constraints/$(DESIGN).$(1).sdc,cp))
-$(VIEWS_DIR)/$(DESIGN).$(1).sdc: $(STAMPS)/views_$(1)_copy.inputs
-	mkdir -p $(VIEWS_DIR)
-	cp constraints/$(DESIGN).$(1).sdc $$@
-endef
-$(foreach mode,func shift,$(eval $(call sdc_copy,$(mode))))
 
 views: $(VIEW_FILES)
 

@@ -27,8 +27,12 @@ target          result
 ``bench``       ``signoff run --only lock,design,bench``
 =============== ==============================================================
 
-A stage runs again only when its script, ``flow/setup.tcl``, the database
-before it or (for the timed stages) the SDC is newer than its own database.
+A stage runs again only when the content of one of its inputs changes: its
+script and the scripts it sources, the SDC, the platform, the database before
+it, its command line (thread count included) and the tool's version.
+``scripts/content_stamp.py`` writes the manifest of each stage under
+``build/stamps/`` and rewrites it only on a change, so a new checkout over a
+kept build folder reruns nothing.
 
 Runs
 ----
