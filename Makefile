@@ -134,7 +134,7 @@ bench:
 # Project checks
 # The function group runs in a folder of its own, because a signoff run
 # empties its output folder first.
-.PHONY: ci function unit-tests xcheck batch-lines
+.PHONY: ci function unit-tests xcheck batch-lines equiv
 function: platform
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/function
 
@@ -145,9 +145,14 @@ unit-tests: platform
 	bash tests/fp/run.sh
 	bash tests/stamp/run.sh
 	sh tests/picture/run.sh
+	sh tests/model/run.sh
 
 xcheck:
 	sh tests/xcheck/run.sh
+
+# Equivalence proofs of the mutants that no test can catch (about 22 minutes)
+equiv:
+	bash tests/equiv/run.sh
 
 batch-lines:
 	$(PYTHON) scripts/batch_lines.py

@@ -32,9 +32,9 @@ file                contents
 
 The clean lines are diagonally dominant at random scales from 2^-30 to 2^30,
 and a(0) and c(n-1) hold NaN, infinity or large values, which the block must
-never use. The generator checks every clean line against a float64 Thomas
-solve and stops on a residual above the bound stated in the model's
-docstring. It also stops if a clean line raises a flag. To rebuild the cases:
+never use. The generator checks every clean line against float64, normwise
+and componentwise (see below), and stops on a line outside either bound. It
+also stops if a clean line raises a flag. To rebuild the cases:
 
 .. code-block:: sh
 
@@ -74,6 +74,95 @@ down to 0, and on an exact cancellation, whose result must be +0. In
 x(n-2) (0 times infinity, with no flag in the forward pipe), and line 1, 2, 4
 or 8 overflows at the same point. Back-substitution makes point n-2 of the
 lines in order, so the NaN is always flagged first.
+
+Accuracy against float64
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench holds the RTL to the model bit for bit, so these bounds judge the
+model's arithmetic, not the RTL. The normwise bound is the one in the
+docstring of ``model/elara_model.py``,
+``|d - A x|_inf <= 2^-19 (|A|_inf |x|_inf + |d|_inf)``. It says little about the
+small components of x, so every row and every component is also held to its
+own bound, with u = 2^-24:
+
+.. code-block:: text
+
+   (1)  |d - A x|_i         <= 5u (|A| |x| + |d|)_i
+   (2)  |x_i - x64_i|       <= (5u + 2^-48) (|A^-1| (|A| |x| + |d|))_i
+
+Here x is the model's FP32 solution, x64 the float64 Thomas solution, and the
+absolute values are taken entry by entry. ``componentwise_errors`` in the
+model evaluates both in float64, with A^-1 from ``numpy.linalg.inv``.
+
+The constant comes from the order of operations in :doc:`arithmetic`. Each
+multiply-add and product rounds once, so its result is the exact value times
+(1 + delta) with abs(delta) <= u, provided that nothing is flushed to zero or
+overflows. The reciprocal is within 0.515 ulp, so r = (1 + rho) / m with
+abs(rho) <= 1.03u. We write row i of the forward and back passes with these
+factors (delta_m for the pivot, delta_e for the update, delta_c and delta_d for
+c' and d', delta_x for x) and eliminate d'(i-1) with
+d'(i-1) = c'(i-1) x(i) + x(i-1) / (1 + delta_x(i-1)). The residual of row i is
+then exactly
+
+.. code-block:: text
+
+   d_i (1 - beta) + b_i x_i (alpha - 1) + a_i x_(i-1) (beta' - 1)
+       + c_i x_(i+1) (gamma - 1) - a_i c'_(i-1) x_i (alpha - beta)
+
+   alpha = (1 + delta_m) / ((1 + delta_x) (1 + rho))     abs(alpha - 1) <= 3.03u
+   beta  = (1 + delta_e) (1 + delta_d)                   abs(beta - 1)  <= 2u
+   beta' = beta / (1 + delta_x(i-1))                     abs(beta' - 1) <= 3u
+   gamma = 1 + delta_c                                   abs(gamma - 1) <= u
+
+to first order. The clean lines are dominant by two, abs(b) >= 2 (abs(a) +
+abs(c)), and the check asserts this before it applies the bound. Dominance
+keeps abs(c') <= 1/2 and gives abs(a_i) <= abs(b_i) / 2, so
+the last term is at most 5.03u abs(b_i x_i) / 4. The coefficient of
+abs(b_i x_i) is then 4.29u and every other coefficient is smaller, so the
+componentwise backward error is at most 4.3u. Row 0 and row n-1 lose terms
+and come out lower (3.0u). We check with 5u, which leaves room for the
+second-order terms and for the float64 evaluation of the residual.
+
+Bound (2) follows from (1), because the exact solution differs from x by
+A^-1 (d - A x). The 2^-48 covers the errors of the float64 solve and of the
+float64 inverse, which are a few units of 2^-53 relative to the same scale.
+A line in which some intermediate underflows or overflows falls outside the
+derivation, and the check then fails instead of passing.
+
+``python3 model/gen_cases.py --out build/cases_regen`` printed these worst
+values over the lines that it checks. Every file that it wrote was identical
+to the committed one.
+
+============= ======= ==================== ======================== =============
+case          checked normwise residual    componentwise backward   forward ratio
+============= ======= ==================== ======================== =============
+``w32``       192     4.75e-08             1.01e-07                 0.291
+``n1``        256     4.23e-08             4.23e-08                 0.142
+``n2``        128     5.80e-08             7.46e-08                 0.226
+``n3``        64      5.80e-08             7.15e-08                 0.200
+``n5``        80      4.67e-08             7.56e-08                 0.242
+``n31``       64      3.25e-08             8.34e-08                 0.247
+``n32``       128     4.17e-08             1.02e-07                 0.277
+``special6``  56      4.30e-08             7.86e-08                 0.224
+``special32`` 55      3.86e-08             9.28e-08                 0.289
+``errors6``   224     5.35e-08             9.24e-08                 0.286
+``backsub8``  64      3.04e-08             8.50e-08                 0.209
+``order4``    56      4.50e-08             7.54e-08                 0.205
+============= ======= ==================== ======================== =============
+
+The bounds are 1.91e-06 (normwise), 2.98e-07 (componentwise backward) and 1
+(forward ratio, the worst error over its bound). The worst backward error is
+1.7u, against the 4.3u of the derivation. The ``cancel32`` lines and the
+special lines are not dominant and are not checked against float64, so their
+model results rest on the unit tests of :doc:`arithmetic` alone.
+
+``model/check_cases.py`` repeats both checks on the committed files, on the
+lines that the generator checks. ``tests/model/run.sh`` runs it on every case,
+which must pass, and then on ``bad_componentwise``, which must fail. That case
+is line 0 of ``n5`` with its smallest component, x(4), moved by 64 ulps. Its
+normwise residual of 1.6e-08 is well inside 2^-19, and its componentwise
+backward error of 1.57e-06 is five times over 5u, so only the new check sees
+it. The generator writes the case and asserts both facts.
 
 Testbench
 ---------
@@ -208,36 +297,166 @@ Mutants that the ports cannot show
 ----------------------------------
 
 The mutant check draws single-bit faults in the RTL and expects a run to
-fail. A few kinds change internal state that no port shows in any cycle, so
-no test can catch them, and we answer them with an argument rather than a
-test. One more shows only at one value of ``BATCH_LINES``.
+fail. Its own proof of an unobservable mutant starts from zeros and stops
+after about a minute, so a fault that only an invariant hides stays a
+survivor. The last whole sign-off run (its mutants folder is in
+``build/mutants``) caught 29 of 30 and 20 of 20, and left mutant 30, the NaN
+test on operand a of the back-substitution multiply-add. Three more faults
+survived an earlier draw. We answer all four with a formal equivalence check
+of the mutated unit against the original, and one more fault with an
+argument.
 
-========================================= ==============================================================
-fault                                     why no port shows it
-========================================= ==============================================================
-the reset dropped from the enable of a    An entry is read only after a push has written it, so what it
-corner-turn FIFO entry's clock gate       held before or during the reset never leaves. From the first
-                                          reset edge the egress flops load entry 0 (the read select
-                                          resets to it), and that entry is not the one changed.
-the reset inverted in the enable of a     The stage then loads in every cycle outside reset and never in
-forward-pipe stage's clock gate           reset. Everything that reads the stage is qualified by its
-                                          valid bit or by a later one derived from it, and a valid
-                                          stage was loaded from a valid one in both versions.
-NaN detection on operand a of the         Operand a is -c'(i). If c'(i) is NaN, the pivot of point i+1
-back-substitution multiply-add lost       is NaN, so d'(i+1) and x(i+1), operand b, are NaN as well, and
-                                          the NaN test on b gives the same result and flag.
-the line-buffer read select loaded only   At 16 lines a batch every back-substitution reads both macros
-while not reading                         of a half, so every run with n above 1 fails. At 8 lines a
-                                          batch there is one macro a half, and the select is loaded with
-                                          the right half in the idle cycles that always separate the
-                                          start of a batch from its first read, so the fault is hidden.
-the case match of STORE_FILL stuck at 1   ``fill_close`` for a store is raised only while that store is
-for ``fill_close`` in the corner turn     in FILL. A batch that fills row 31 is always in an open store,
-                                          and a flush closes a store only after a batch has ended into
-                                          it. The mutant's case item then fires only where the real one
-                                          does. The proof needs an invariant over the allocation state,
-                                          which the mutant check's bounded proof does not reach.
-========================================= ==============================================================
+Equivalence proofs
+^^^^^^^^^^^^^^^^^^
+
+``tests/equiv/run.sh`` runs every proof of the table below, or those named on
+its command line. For each one it copies ``rtl/`` to ``build/equiv/NAME/``,
+applies the fault's patch there, and builds a miter with
+``tests/equiv/prepare.py``. That script reads the original and the mutated
+unit with ``read_slang``, flattens both, and instantiates them in the proof's
+miter. The miter drives both copies with the same inputs, assumes what the
+rest of the block guarantees, and compares the outputs. SBY then proves it
+with ABC (``scorr``, then ``pdr``). The script fails on any verdict other
+than the expected one, a time-out included (900 s a proof, ``EQUIV_TIMEOUT``
+to change it). The patches of the faults are in ``tests/equiv/mutants/``.
+
+A few things about the miters are not obvious:
+
+- The kit's ICG is replaced by ``tests/equiv/clock_gate.sv``, an AND of the
+  clock and the enable, and ``prepare.py`` moves every register behind such a
+  gate onto the clock with the gate's enable. The ICG's latch holds the
+  enable through the high phase, so for an enable from flops of the same
+  clock this loads the register in exactly the cycles where the ICG does.
+  ``prepare.py`` stops on a register with any other kind of clock.
+- Both copies start from zeros, and the outputs are compared only once the
+  reset has been applied for two cycles. Every register of the original is
+  cleared or loaded during the reset, so its state after the reset does not
+  depend on the start, and a register that the mutant keeps through the reset
+  is compared against a value that the inputs choose freely.
+- The reset is assumed to last at least two cycles whenever it is applied.
+  The port requires eight, and the synchronizer passes that on.
+- The RTL's own assertions are removed from both copies. What a miter needs
+  of the inputs, it states itself.
+- Instances can be cut out: the corner-turn banks, and in the ``_cut``
+  proofs the forward pipe's five arithmetic units. Their outputs become one
+  free input that both copies share, and every input pin of the two copies'
+  instances is compared in every cycle, so the cut instances would
+  behave alike. A cut unit's ``out_valid`` is assumed to be its ``in_valid``
+  delayed by its latency and cleared by its reset, which ``nan_rules`` proves.
+- ``store_fill`` replaces the mutant's ``tile_rows`` by the original's, which
+  ``store_fill_rows`` proves equal in every cycle. This is what lets the
+  second proof compare the copies without the invariant behind the first.
+
+Every proof has a control, a patch in ``tests/cases/equiv_*.patch`` that
+makes the unit differ, and the same miter must fail on it. The times are from
+one run of every row on this copy, in two lists side by side (491 s and
+831 s), so the whole script takes about 22 minutes on one thread.
+``store_fill_drain_control`` was added later and timed alone. After the
+last change to ``prepare.py`` every row but ``forward_stage_control`` was run
+again (502 s and 177 s) and gave the same verdicts.
+
+=============================== ============================================= =========================================================== ======= =====
+proof                           fault and unit                                compared, and assumed of the inputs                          result  s
+=============================== ============================================= =========================================================== ======= =====
+``fma_nan_a``                   mutant 30, the NaN test of operand a in       ``out_valid`` in every cycle, result and both flags while    PASS    22
+                                ``nan_in`` stuck at 0, ``elara_fp_fma``       valid. Assumed: a valid NaN in a comes with a NaN in b.
+``fma_nan_a_control``           the NaN test on operand b lost                as above                                                     FAIL    26
+``nan_rules``                   none, the multiply-add, reciprocal and        ``out_valid`` is ``in_valid`` 3, 3 and 2 cycles later, and   PASS    40
+                                multiplier alone                              a valid operation with a NaN operand gives 0x7FC00000 with
+                                                                              its NaN flag
+``nan_rules_control``           the NaN test on operand b lost                as above                                                     FAIL    45
+``fifo_entry5``                 reset dropped from the gate of FIFO entry 5,  every output in every cycle but ``out_data`` and the FIFO    PASS    129
+                                ``elara_corner_turn_fifo`` with the egress    word, the word while it is valid, ``out_data`` while
+                                                                              ``out_valid``
+``fifo_entry5_outside_reset``   as above                                      as above, and ``out_data`` in every cycle outside reset      PASS    120
+``fifo_entry5_every_cycle``     as above                                      as above, and ``out_data`` in every cycle                    FAIL    10
+``fifo_entry0``                 the same fault in entry 0                     as ``fifo_entry5``                                           PASS    24
+``fifo_entry0_outside_reset``   as above                                      as ``fifo_entry5_outside_reset``                             FAIL    6
+``fifo_entry_control``          entry 5 loads on every push                   as ``fifo_entry5``                                           FAIL    6
+``forward_stage8``              reset inverted in the gate of forward stage   flags and ``busy`` in every cycle, ``result_valid``, and     PASS    164
+                                8, ``elara_forward`` at 16 lines a batch      every result output while valid. Assumed: a line's first
+                                                                              beat since the reset is point 0, and a later beat of the
+                                                                              line enters at least 8 cycles after it.
+``forward_stage8_cut``          as above, with the units cut out              as above                                                     PASS    6
+``forward_stage7_cut``          the same fault in stage 7, units cut out      as above                                                     PASS    11
+``forward_cut_control``         stage 3 loads only in reset, units cut out    as above                                                     FAIL    12
+``forward_stage_control``       stage 3 loads only in reset                   as above                                                     FAIL    649
+``store_fill_rows``             STORE_FILL's case match stuck at 1 in the     ``tile_rows`` of both stores in every cycle. Assumed: room   PASS    5
+                                logic of ``tile_rows``, ``elara_corner_turn`` before a batch begins, an end only for an open batch, at
+                                at 16 lines a batch                           most two open, a flush only with no batch open but one
+                                                                              ending, writes inside a batch and a line, LINE_LEN 1 to 32
+                                                                              and SETUP unchanged unless the corner turn is empty, a pop
+                                                                              only of a valid word.
+``store_fill``                  as above                                      every output and every bank pin in every cycle               PASS    9
+``store_fill_drain_control``    a drain takes the other store's row count     as ``store_fill``                                            FAIL    21
+``store_fill_control``          a full tile closes with 0 rows                as ``store_fill_rows``                                       FAIL    5
+=============================== ============================================= =========================================================== ======= =====
+
+The patches give each fault as source text, because the draw that left the
+last three is no longer on record, and the mutant check changes one bit of a
+netlist cell instead. For the FIFO and the forward pipe the draw's index is
+unknown. We prove entries 0 and 5 of the FIFO, and stages 7 and 8 of the
+forward pipe, whose registers hold only the beat's tag. For STORE_FILL the
+patch loads ``tile_rows`` on every ``fill_close`` in any state, which covers
+every way that the stuck case match can act on ``tile_rows``. The stuck match
+cannot be in the logic of ``store_state``, because a store in READY would
+then never drain and every run would fail.
+
+What the proofs leave open:
+
+- Forward stages 1 to 6. Their registers feed the arithmetic units, which
+  load them during a reset, so the copies' units hold different values after
+  it until the next valid beat. The cut proofs need the units' pins equal in
+  every cycle, so they cannot be used there. Sharing a unit's results only
+  while they are valid does not help either, because the pivot multiply-add
+  of a line's point 0 takes the line's state from before the batch, which
+  differs between the copies after a reset, and its result is discarded.
+  Without the cut the proof must carry equalities that hold only while valid
+  through the multipliers. ``forward_stage3`` timed out after 1500 s
+  (``scorr`` then ``pdr``), and ABC run by hand on its model with
+  ``scorr -F 4`` did not finish ``scorr`` in 15 minutes. It is kept out of
+  the default run and can be started by name. Without the cut, stage 7 also
+  timed out (1200 s). For
+  these stages the argument stands: everything that reads a stage is
+  qualified by its valid bit or by a later one derived from it, and a valid
+  stage was loaded from a valid one in both versions.
+- The NaN rule on the multiply-add's inputs. Operand a is -c'(i) and operand
+  b is x(i+1). A NaN c'(i) makes the pivot of point i+1 NaN, then its
+  reciprocal, then d'(i+1), and x(i+1) is either d'(n-1) itself or a
+  multiply-add with d'(i+1) as its addend. ``nan_rules`` proves each of these
+  steps for the units, for every operand and not only the specials that
+  ``tests/fp/run.sh`` tries. That the pipes route c'(i) into the pivot of
+  point i+1, and d'(i+1) into x(i+1), is checked against the model in every
+  bench run, but it is not proved.
+- The back-substitution's use of the multiply-add's result while it is not
+  valid. That happens only during a reset, into the x state and the output
+  register. Each line's x state is seeded before it is read, and the output
+  register's beat is not valid, so these loads never reach a port. This is
+  argued, not proved.
+- The rules assumed of the ingress for the forward pipe, and of the
+  back-substitution, control block and egress for the corner turn. The
+  corner turn's own assertions check most of the second set in every bench
+  run, no assertion checks the first, and no proof covers either.
+- ``out_data`` while ``out_valid`` is low. With entry 0's fault, ``out_data``
+  shows after a reset what the entry held before it, until the first beat is
+  taken. With entry 5's, ``out_data`` differs only inside a reset that comes
+  while the read pointer is on the entry and the entry has not been written
+  since the previous reset. The mutant check counts an output in every cycle,
+  so by its rule these two faults are observable. :doc:`interface` gives
+  ``out_data`` a meaning only with ``out_valid``, and both values are
+  whatever the reset left, so no test from the specification can tell them
+  apart.
+- Only 16 lines a batch is proved for the forward pipe and the corner turn.
+
+Argued without a proof
+^^^^^^^^^^^^^^^^^^^^^^
+
+The line-buffer read select loaded only while not reading is seen only at
+8 lines a batch. At 16 lines a batch every back-substitution reads both
+macros of a half, so every run with n above 1 fails. At 8 lines a batch there
+is one macro a half, and the select is loaded with the right half in the idle
+cycles that always separate the start of a batch from its first read, so the
+fault is hidden there.
 
 Limits of the bench
 -------------------

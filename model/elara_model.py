@@ -18,8 +18,17 @@ Dominance by two keeps |c'| below 1/2, so rounding errors from earlier points
 are damped rather than summed, and the bound does not grow with the line
 length. The generator asserts this bound on every clean line. The worst
 residual over the committed cases is about 6e-8, some thirty times below it.
-Note that the bound is normwise, so it catches a wrong model but says little
-about the small components of x. The RTL is held to the model exactly.
+
+The normwise bound says little about the small components of x, so each
+component is also held to its own bound. Row by row,
+
+    |d - A x|_i <= COMPONENT_BOUND * (|A| |x| + |d|)_i
+
+with COMPONENT_BOUND = 5 u (u = 2^-24), and against the float64 solution,
+
+    |x_i - x64_i| <= (COMPONENT_BOUND + REFERENCE_SLACK) * (|A^-1| (|A| |x| + |d|))_i.
+
+doc/verification.rst derives the constant. The RTL is held to the model exactly.
 """
 
 import math
@@ -31,6 +40,8 @@ import elara_fp
 TILE_LINES = 32
 MAX_LINE_LEN = 32
 RESIDUAL_BOUND = 2.0 ** -19
+COMPONENT_BOUND = 5 * 2.0 ** -24
+REFERENCE_SLACK = 2.0 ** -48
 
 ZERO_PIVOT = 1
 OVERFLOW = 2
@@ -173,6 +184,47 @@ def thomas_float64(a, b, c, d):
     return x
 
 
+def line_floats(a, b, c, d):
+    """The four coefficient lists as floats, with a[0] and c[-1] taken as zero."""
+    n = len(b)
+    return ([to_float(v) if i else 0.0 for i, v in enumerate(a)],
+            [to_float(v) for v in b],
+            [to_float(v) if i < n - 1 else 0.0 for i, v in enumerate(c)],
+            [to_float(v) for v in d])
+
+
+def componentwise_errors(a, b, c, d, x):
+    """Componentwise backward error and forward-error ratio of one line, with the worst points.
+
+    The backward error is max_i |d - A x|_i / (|A| |x| + |d|)_i. The forward ratio is
+    max_i |x_i - x64_i| / bound_i, where bound_i is the forward bound of the module docstring,
+    so a line passes when it is at most 1.
+    """
+    av, bv, cv, dv = line_floats(a, b, c, d)
+    n = len(bv)
+    matrix = np.diag(bv)
+    for i in range(1, n):
+        matrix[i, i - 1] = av[i]
+        matrix[i - 1, i] = cv[i - 1]
+    xv = np.array([to_float(v) for v in x])
+    dv = np.array(dv)
+    with np.errstate(all="ignore"):
+        residual = np.abs(dv - matrix @ xv)
+        scale = np.abs(matrix) @ np.abs(xv) + np.abs(dv)
+        backward = np.where(scale > 0.0, residual / np.where(scale > 0.0, scale, 1.0),
+                            np.where(residual == 0.0, 0.0, np.inf))
+        reference = np.array(thomas_float64(av, bv, cv, list(dv)))
+        bound = (COMPONENT_BOUND + REFERENCE_SLACK) * (np.abs(np.linalg.inv(matrix)) @ scale)
+        error = np.abs(xv - reference)
+        forward = np.where(bound > 0.0, error / np.where(bound > 0.0, bound, 1.0),
+                           np.where(error == 0.0, 0.0, np.inf))
+    backward = np.where(np.isnan(backward), np.inf, backward)
+    forward = np.where(np.isnan(forward), np.inf, forward)
+    worst_backward = int(np.argmax(backward))
+    worst_forward = int(np.argmax(forward))
+    return float(backward[worst_backward]), worst_backward, float(forward[worst_forward]), worst_forward
+
+
 def relative_residual(a, b, c, d, x):
     """|A x - d|_inf / (|A|_inf |x|_inf + |d|_inf) in float64, for lists of FP32 patterns."""
     n = len(b)
@@ -198,9 +250,21 @@ def relative_residual(a, b, c, d, x):
 
 
 def check_against_float64(a, b, c, d, x):
-    """Assert the residual bound and return (residual, forward error against float64)."""
+    """Assert the normwise and componentwise bounds, and return the four measures.
+
+    They are the normwise residual, the normwise forward error against float64,
+    the componentwise backward error and the componentwise forward ratio.
+    """
     residual = relative_residual(a, b, c, d, x)
     assert residual <= RESIDUAL_BOUND, f"relative residual {residual:.3e} over {RESIDUAL_BOUND:.3e}"
+    av, bv, cv, _ = line_floats(a, b, c, d)
+    weak = [i for i in range(len(bv)) if not abs(bv[i]) >= 2.0 * (abs(av[i]) + abs(cv[i]))]
+    assert not weak, f"point {weak[0]} is not dominant by two, which the componentwise bound needs"
+    backward, backward_point, forward, forward_point = componentwise_errors(a, b, c, d, x)
+    assert backward <= COMPONENT_BOUND, \
+        f"componentwise backward error {backward:.3e} at point {backward_point}, over {COMPONENT_BOUND:.3e}"
+    assert forward <= 1.0, \
+        f"x({forward_point}) off the float64 solution by {forward:.3f} times its componentwise bound"
     n = len(b)
     reference = thomas_float64([to_float(v) if i else 0.0 for i, v in enumerate(a)],
                                [to_float(v) for v in b],
@@ -208,4 +272,4 @@ def check_against_float64(a, b, c, d, x):
                                [to_float(v) for v in d])
     largest = max(abs(v) for v in reference)
     error = max(abs(to_float(v) - r) for v, r in zip(x, reference))
-    return residual, error / largest if largest else 0.0
+    return residual, error / largest if largest else 0.0, backward, forward

@@ -38,6 +38,10 @@ CASES = {
     "order4": (64, 4, "order"),
 }
 
+# Case whose line 0 gives the bad solution, and the name of that case
+BAD_SOURCE = "n5"
+BAD_CASE = "bad_componentwise"
+
 # Point of a cancel32 line whose pivot and d update cancel
 CANCEL_POINT = 13
 
@@ -334,10 +338,9 @@ def special_positions(lines, n):
 
 
 def build_case(name, lines, n, kind, rng):
-    coefficients, solutions, flags = [], [], []
+    coefficients, solutions, flags, checked = [], [], [], []
     specials = special_positions(lines, n) if kind == "special" else {}
-    worst_residual = 0.0
-    worst_error = 0.0
+    worst = {"residual": 0.0, "error": 0.0, "backward": 0.0, "forward": 0.0}
     for line in range(lines):
         if kind == "errors" and error_kind(line) is not None:
             specials[line] = error_kind(line)
@@ -363,13 +366,30 @@ def build_case(name, lines, n, kind, rng):
             assert error_bits == expected, f"{name} line {line}: {role} line raised ERROR {error_bits}"
         elif line not in specials:
             assert error_bits == 0, f"{name} line {line}: clean line raised ERROR {error_bits}"
-            residual, error = elara_model.check_against_float64(a, b, c, d, x)
-            worst_residual = max(worst_residual, residual)
-            worst_error = max(worst_error, error)
+            measures = elara_model.check_against_float64(a, b, c, d, x)
+            checked.append(line)
+            for key, value in zip(("residual", "error", "backward", "forward"), measures):
+                worst[key] = max(worst[key], value)
         coefficients.append(list(zip(a, b, c, d)))
         solutions.append(x)
         flags.append(error_bits)
-    return coefficients, solutions, flags, worst_residual, worst_error
+    return coefficients, solutions, flags, worst, checked
+
+
+def bad_solution(coefficients, solutions):
+    """Line 0 of a clean case with its smallest component of x moved by 64 ulps.
+
+    The normwise residual stays within its bound and the componentwise one does
+    not, so the case shows that the componentwise check sees what the other misses.
+    """
+    a, b, c, d = (list(column) for column in zip(*coefficients[0]))
+    x = list(solutions[0])
+    point = min(range(len(x)), key=lambda i: abs(elara_model.to_float(x[i])))
+    x[point] += 64
+    assert elara_model.relative_residual(a, b, c, d, x) <= elara_model.RESIDUAL_BOUND
+    backward, _, _, _ = elara_model.componentwise_errors(a, b, c, d, x)
+    assert backward > elara_model.COMPONENT_BOUND
+    return [coefficients[0]], [x]
 
 
 def write_lines(path, per_line, width):
@@ -390,7 +410,7 @@ def main():
 
     for name, (lines, n, kind) in CASES.items():
         rng = random.Random(f"{options.seed}:{name}")
-        coefficients, solutions, flags, residual, error = build_case(name, lines, n, kind, rng)
+        coefficients, solutions, flags, worst, _ = build_case(name, lines, n, kind, rng)
         words = [[a | b << 32 | c << 64 | d << 96 for a, b, c, d in points] for points in coefficients]
         write_lines(options.out / f"{name}.coef.hex", words, 32)
         write_lines(options.out / f"{name}.x.hex", solutions, 8)
@@ -400,7 +420,17 @@ def main():
             beats = elara_model.job_beats(solutions, n, transpose)
             (options.out / f"{name}.t{transpose}.hex").write_text(
                 "\n".join([HEADER] + [f"{int(last):x}{data:016x}" for last, data in beats]) + "\n")
-        print(f"{name}: {lines} lines of {n}, worst residual {residual:.2e}, worst error {error:.2e}")
+        print(f"{name}: {lines} lines of {n}, worst residual {worst['residual']:.2e}, "
+              f"error {worst['error']:.2e}, componentwise backward {worst['backward']:.2e}, "
+              f"forward ratio {worst['forward']:.3f}")
+        if name == BAD_SOURCE:
+            bad_coefficients, bad_solutions = bad_solution(coefficients, solutions)
+
+    # a bad solution for model/check_cases.py, which the bench never reads
+    words = [[a | b << 32 | c << 64 | d << 96 for a, b, c, d in points] for points in bad_coefficients]
+    write_lines(options.out / f"{BAD_CASE}.coef.hex", words, 32)
+    write_lines(options.out / f"{BAD_CASE}.x.hex", bad_solutions, 8)
+    (options.out / f"{BAD_CASE}.flags.hex").write_text("\n".join([HEADER, "0"]) + "\n")
 
 
 if __name__ == "__main__":
