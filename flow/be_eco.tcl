@@ -2,109 +2,249 @@
 source [file dirname [info script]]/be_setup.tcl
 
 set mode $::env(BE_MODE)
-read_db $::env(BE_ECO_INPUT)
-read_corners {SS FF}
+set input $::env(BE_ECO_INPUT)
+set output $::env(BE_ECO_OUTPUT)
+set reports $build_dir/reports
+
+read_db $input
+read_corners {SS TT FF}
 if {$mode eq "shift"} {
   read_constraints $shift_sdc 1
   time_shift_through_gates
 } else {
   read_constraints $::env(SDC_FUNC) 1
 }
-
-set reports $build_dir/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
+remove_fillers
+set block [ord::get_db_block]
 
 # Parasitics extracted from this database
-# Placement and global-route estimates missed hold on the first routed layout
-# by up to 24 ps (the scan_in[7] hop in the shift mode), so the last repair
-# reads the extracted wires.
+# Extraction rewrites every routed wire in its own order and drops the
+# router's patches. A database written after it showed over 71,000 markers in
+# check_drc (Short, Rect Only, Min Area), and the router then saw 1.6 million.
+# The wires are therefore copied aside first and put back once the SPEF is
+# written, together with their unordered flag.
+set kept {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  dict set kept $net $copy
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $scratch_dir/eco_$mode.spef
+set spef $scratch_dir/eco_${mode}_before.spef
 write_spef $spef
-foreach corner {SS FF} {
+dict for {net copy} $kept {
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+  $net setWireOrdered 0
+}
+foreach net [$block getNets] {
+  $net destroyParasitics
+}
+puts "ECO $mode: [dict size $kept] routed wires put back after extraction"
+foreach corner {SS TT FF} {
   read_spef -corner $corner $spef
 }
 report_slack "ECO $mode before"
 
-# Fill out, and the placed cells held where they are
-remove_fillers
-set block [ord::get_db_block]
-set before {}
+# Cells and connections before repair
+set cells_before {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  $inst setPlacementStatus LOCKED
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 # Repair
-# Only new and resized cells may move in legalization, so the rest of the
-# routing stays valid. The shift mode repairs hold only.
-global_route -start_incremental
-if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 0 -verbose
+# Sign-off wants +20 ps of setup at SS and +10 ps of hold at every corner.
+# A repair starts only when a slack comes within 2 ps of its target, so that
+# a layout already clear passes through unchanged, and it then works to 5 ps
+# (setup) or 3 ps (hold) above the target. Hold repair keeps setup above
+# 20 ps. The shift mode repairs hold only.
+set worst_setup [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
+set worst_hold 1e9
+foreach corner {SS TT FF} {
+  set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12)}]
 }
-repair_timing -hold -hold_margin 5 -verbose
+puts [format "ECO %s: worst setup at SS %.1f ps, worst hold %.1f ps" $mode $worst_setup $worst_hold]
+
+global_route -start_incremental
+if {$mode eq "func" && $worst_setup < 22} {
+  repair_timing -setup -setup_margin 25 -verbose
+}
+if {$worst_hold < 12} {
+  repair_timing -hold -hold_margin 13 -setup_margin 20 -verbose
+}
+
+# Legalization of new and resized cells
+# Every other cell is locked, so the routing around it stays valid.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
   }
 }
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
+check_placement -verbose
+global_connect
 
-# Wires of the touched nets
-# A net is routed again when one of its cells is new, resized or moved.
+# Cells and nets that changed
+set new_cells 0
+set changed_cells 0
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name]} {
+    incr new_cells
+    dict set changed $name 1
+  } elseif {[dict get $cells_before $name] ne $now} {
+    incr changed_cells
     dict set changed $name 1
   }
 }
-set touched 0
+set removed_cells 0
+dict for {name cell} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     if {[dict exists $changed [[$iterm getInst] getName]]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr touched
+      set dirty 1
       break
     }
   }
-}
-puts "ECO $mode: [dict size $changed] cells new, resized or moved, $touched nets to route again"
-
-if {$touched > 0} {
-  detailed_route \
-    -output_drc $reports/eco_${mode}_route_drc.rpt \
-    -verbose 1
-  set markers 0
-  if {[file exists $reports/eco_${mode}_route_drc.rpt]} {
-    set report [open $reports/eco_${mode}_route_drc.rpt]
-    foreach line [split [read $report] "\n"] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-      }
-    }
-    close $report
+  if {$dirty} {
+    dict set touched $name 1
   }
-  puts "ECO $mode detailed route DRC markers: $markers"
+}
+puts "ECO $mode: $new_cells cells new, $changed_cells resized or moved, $removed_cells removed, [dict size $touched] nets to route again"
+set listing [open $reports/eco_${mode}_touched_nets.txt w]
+puts $listing [join [lsort [dict keys $touched]] "\n"]
+close $listing
+
+# Nothing to route
+# The output is then a plain copy of the input, fillers and all.
+if {[dict size $touched] == 0} {
+  puts "ECO $mode: no repair needed, $output is a copy of $input"
+  file copy -force $input $output
+  exit
 }
 
+# Wires of the touched nets
+set wire_entries {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {[dict exists $touched [$net getName]]} {
+    odb::dbWire_destroy $wire
+  } else {
+    dict set wire_entries [$net getName] [$wire count]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
+write_db $scratch_dir/eco_${mode}_placed.odb
+
+# Incremental detailed route
+# Nets that keep their wires stay fixed through the router's first three
+# passes, each a pass over the whole die (12 to 23 minutes on four threads).
+# The router also reads about 900 spacing markers on the old wires (339 on M1
+# and about 560 on M2, the same with 4, 747 or 1,775 nets touched), and those
+# clear only in its fourth pass, which reroutes old nets around them. That
+# pass can stop on DRT-1231 for a pin of an untouched net. The way out is to
+# destroy that net's wire in the checkpoint below and route again from there.
+detailed_route \
+  -output_drc $reports/eco_${mode}_route_drc.rpt \
+  -droute_end_iter 20 \
+  -verbose 1
+set markers 0
+set report [open $reports/eco_${mode}_route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $report
+puts "ECO $mode detailed route DRC markers: $markers"
+if {$markers > 0} {
+  write_db $scratch_dir/eco_${mode}_routed.odb
+  utl::error FLW 1 "ECO $mode left $markers router markers, see $scratch_dir/eco_${mode}_routed.odb"
+}
+
+set rerouted 0
+dict for {name entries} $wire_entries {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [$wire count] != $entries} {
+    incr rerouted
+  }
+}
+puts "ECO $mode: [dict size $touched] touched nets routed, $rerouted other nets whose wires changed"
+
+# Fill and supplies
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 report_design_area
-write_db $::env(BE_ECO_OUTPUT)
+
+# Placement and supplies after the ECO
+set moved 0
+dict for {name cell} $cells_before {
+  set inst [$block findInst $name]
+  if {[dict exists $changed $name] || $inst eq "NULL"} continue
+  if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne $cell} {
+    incr moved
+  }
+}
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+puts "ECO $mode: $moved cells moved that should have stayed, $open_supplies supply pins left open"
+if {$moved > 0 || $open_supplies > 0} {
+  utl::error FLW 2 "ECO $mode moved $moved locked cells or left $open_supplies supply pins open"
+}
+write_db $output
+
+# Timing after extraction
+# The database is written, so the extraction can rewrite the wires here.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $scratch_dir/eco_${mode}_after.spef
+write_spef $spef
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $spef
+}
+report_slack "ECO $mode after"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
