@@ -146,6 +146,7 @@ unit-tests: platform
 	bash tests/stamp/run.sh
 	sh tests/picture/run.sh
 	sh tests/model/run.sh
+	sh tests/flowlog/run.sh
 
 xcheck:
 	sh tests/xcheck/run.sh

@@ -160,6 +160,35 @@ if {[dict size $touched] == 0} {
   exit
 }
 
+# Nets of the changed cells' neighbours
+# A cell that abuts a new or resized one can lose the access that its old
+# wires used, so the nets of every cell within 0.25 um in the same row are
+# routed again too. Clock nets keep their wires.
+set rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {[$block getDbUnitsPerMicron] / 4}]
+set neighbour_nets 0
+dict for {name flag} $changed {
+  set box [[$block findInst $name] getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max other
+    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+    if {[dict exists $changed [$other getName]] || [[$other getMaster] isBlock]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        incr neighbour_nets
+      }
+    }
+  }
+}
+puts "ECO $mode: [dict size $touched] nets to route again, $neighbour_nets of them beside the changed cells"
+
 # Wires of the touched nets
 set wire_entries {}
 foreach net [$block getNets] {
@@ -179,13 +208,38 @@ write_db $scratch_dir/eco_${mode}_placed.odb
 # passes, each a pass over the whole die (12 to 23 minutes on four threads).
 # The router also reads about 900 spacing markers on the old wires (339 on M1
 # and about 560 on M2, the same with 4, 747 or 1,775 nets touched), and those
-# clear only in its fourth pass, which reroutes old nets around them. That
-# pass can stop on DRT-1231 for a pin of an untouched net. The way out is to
-# destroy that net's wire in the checkpoint below and route again from there.
-detailed_route \
-  -output_drc $reports/eco_${mode}_route_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
+# clear only in its fourth pass, which reroutes old nets around them. A pass
+# can stop on DRT-1231 for a pin of an untouched net, so that net's wire is
+# destroyed and the route runs again, up to four times.
+set route_log $scratch_dir/eco_${mode}_route.log
+set attempts 0
+while {1} {
+  incr attempts
+  set failed [catch {
+    tee -file $route_log {
+      detailed_route \
+        -output_drc $reports/eco_${mode}_route_drc.rpt \
+        -droute_end_iter 20 \
+        -verbose 1
+    }
+  } message]
+  if {!$failed} break
+  set log [open $route_log]
+  set text [read $log]
+  close $log
+  if {$attempts >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error "ECO $mode detailed route: $message"
+  }
+  set pin [string map {\\ {}} $pin]
+  set split [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set touched [$net getName] 1
+  puts "ECO $mode: DRT-1231 on $pin, route again with [$net getName] unrouted (attempt [expr {$attempts + 1}])"
+}
 set markers 0
 set report [open $reports/eco_${mode}_route_drc.rpt]
 foreach line [split [read $report] "\n"] {
