@@ -230,10 +230,14 @@ while {1} {
   if {$attempts >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
     error "ECO $mode detailed route: $message"
   }
-  set pin [string map {\\ {}} $pin]
+  # The database keeps the escaped brackets of the message in its names.
   set split [string last / $pin]
-  set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
-  set net [$iterm getNet]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO $mode detailed route: $message, and the pin's cell was not found"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  set pin [string map {\\ {}} $pin]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
