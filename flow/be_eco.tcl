@@ -189,6 +189,23 @@ dict for {name flag} $changed {
 }
 puts "ECO $mode: [dict size $touched] nets to route again, $neighbour_nets of them beside the changed cells"
 
+# Scan-enable nets
+# Every DRT-1231 seen in these rounds (three on two layouts) was on the SE
+# pin of a flop that kept its wire, in the router's first three passes. The
+# scan_en nets are therefore routed again in every round that routes at all.
+set scan_enable_nets 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      dict set touched [$net getName] 1
+      incr scan_enable_nets
+      break
+    }
+  }
+}
+puts "ECO $mode: $scan_enable_nets scan-enable nets routed again, [dict size $touched] nets in all"
+
 # Wires of the touched nets
 set wire_entries {}
 foreach net [$block getNets] {
