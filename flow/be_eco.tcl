@@ -233,12 +233,10 @@ set attempts 0
 while {1} {
   incr attempts
   set failed [catch {
-    tee -file $route_log {
-      detailed_route \
-        -output_drc $reports/eco_${mode}_route_drc.rpt \
-        -droute_end_iter 20 \
-        -verbose 1
-    }
+    tee -file $route_log [list detailed_route \
+      -output_drc $reports/eco_${mode}_route_drc.rpt \
+      -droute_end_iter 20 \
+      -verbose 1]
   } message]
   if {!$failed} break
   set log [open $route_log]

@@ -115,3 +115,20 @@ workload = "test=workload"
 patch = "tests/faults/egress_lost_reset.patch"
 command = "sh tests/xcheck/run.sh"
 says = "XCHECK FAIL"
+
+# Committed hand-off views, equal to the ones built from the final layout
+[[rebuilt]]
+committed = "views/elara_adi.lef"
+built = "build/views/elara_adi.lef"
+
+[[rebuilt]]
+committed = "views/elara_adi_*.lib"
+built = "build/views/elara_adi_*.lib"
+
+[[rebuilt]]
+committed = "views/elara_adi.func.*.sdc"
+built = "build/views/elara_adi.func.*.sdc"
+
+[[rebuilt]]
+committed = "views/elara_adi.shift.*.sdc"
+built = "build/views/elara_adi.shift.*.sdc"
