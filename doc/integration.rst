@@ -1,0 +1,255 @@
+Chip integration
+================
+
+Elara-ADI is handed over as one hard block, routed on M1 to M7, with its
+power grid and its own clock trees. The chip places it, joins its supply
+pins from M8, drives its clock and reset ports, and routes to the pins on
+its four edges. This page gives what that takes. Every figure comes from the
+run named beside it, and the SRAM figures rest on the macros' abstract,
+typical-only models, so they are estimates.
+
+Views
+-----
+
+``make views`` writes the views of the final layout under ``build/views/``.
+The text views are also committed under ``views/`` (see ``views/README.rst``
+for their generator and run), and sign-off checks that the committed copies
+equal the ones just built.
+
+=================================== ==================================================
+view                                contents
+=================================== ==================================================
+``elara_adi.gds``                   the layout, with empty SRAM cells
+                                    (``fakeram_256x64``, ``fakeregfile_128x64``),
+                                    built only
+``elara_adi.lef``                   abstract on M1 to M7: outline, pins, obstructions
+``elara_adi_SS.lib`` (TT, FF)       timing model at each corner, written in one
+                                    session a corner from the extracted layout
+``elara_adi.func.SS.sdc`` (TT, FF)  constraints of each mode at each corner, which
+``elara_adi.shift.SS.sdc`` (TT, FF) read with nothing but themselves
+``elara_adi.v``, ``elara_adi.spef`` final netlist and parasitics, built only
+=================================== ==================================================
+
+The project's own SDCs (``constraints/``) source the sign-off command's
+helper for the mean clock arrival. The hand-off SDCs have those references
+resolved to numbers for the final tree, so they differ by corner.
+
+Each view has its own check (``make views-check``). Every hand-off SDC, read
+alone in ``sta`` with the final netlist and SPEF, gives the same slack as the
+project SDC at its corner, within 0.01 ps. The abstract is checked against
+the DEF and the pin plan (``scripts/check_abstract.py``). The timing models
+are timed in a small top that drives and loads the ports as the SDC does
+(``scripts/check_liberty.py``), and agree with the block within 8 ps with the
+derates off on both sides. Read with the derates, as a top reads them, they
+are optimistic. ``write_timing_model`` sets the derates aside, so the input
+checks carry no OCV (up to 27 ps at SS), and the delay tables hold the late
+delay only, so hold at the outputs reads up to 136 ps better than the block
+gives (``in_ready`` at SS). A top that times the block from the models must
+add its own margin there. Flat timing with the netlist, the SPEF and the
+hand-off SDC has none of these limits. ``views/README.rst`` has the figures.
+
+Outline and pins
+----------------
+
+The die is 203.850 x 127.440 um (25,979 um2, aspect 1.600), with the core
+inset by the rows. Every signal pin sits on one edge, on M4 (west and east)
+or M5 (north and south), with the same pitch as the signal tracks. The
+supply pins are the M7 straps themselves.
+
+::
+
+                         north, M5: pclk, presetn, apb_* (x 83.8 to 91.7)
+             +----------------------------------------------------------+
+             |                                                          |
+   west, M4  |   ingress      forward pipe     line buffer   corner     |  east, M4
+   in_valid, |   skid                          (4 x 256x64)  turn       |  out_valid,
+   in_ready, |                                               (8 x       |  out_ready,
+   in_data   |                                                128x64)   |  out_last,
+   (y 57.6   |                                                          |  out_data
+   to 70.0)  |                                                          |  (y 64.0 to 70.3)
+             +----------------------------------------------------------+
+                south, M5: scan_in (x 10.3 to 11.7), rst_n, scan_out (x 59.4 to 61.0),
+                           scan_en (x 61.1), clk (x 71.3)
+
+================= ====== ====== ============================================
+ports             edge   layer  span (um along the edge)
+================= ====== ====== ============================================
+``in_valid``,     west   M4     57.6 to 70.0
+``in_ready``,
+``in_data``
+``out_valid``,    east   M4     64.0 to 70.3
+``out_ready``,
+``out_last``,
+``out_data``
+``pclk``,         north  M5     83.8 to 91.7
+``presetn``,
+``apb_*``
+``clk``           south  M5     71.3
+``rst_n``,        south  M5     10.3 to 61.1
+``scan_en``,
+``scan_in``,
+``scan_out``
+``VDD``, ``VSS``  top    M7     every M7 strap (see below)
+================= ====== ====== ============================================
+
+Metal use
+---------
+
+The block uses every layer from M1 to M7, so the chip must not route over
+it below M8. M6 and M7 carry signals as well as the grid, with the straps
+on about a tenth of the tracks of each (10.8% of M6 and 10.0% of M7 on the
+third routed layout, ``scripts/check_layers.py``). Nothing in the GDS or the
+DEF lies above M7.
+
+Power
+-----
+
+=================== ======================================================
+item                value
+=================== ======================================================
+supply              one domain, ``VDD`` and ``VSS`` at 0.7 V
+rails               M1 and M2 followpins, 0.018 um, every row (0.54 um)
+M5 straps           0.12 um, pairs every 5.4 um, vertical
+M6 straps           0.288 um, pairs every 5.4 um, horizontal
+M7 straps           0.544 um, 0.16 um apart, pairs every 10.8 um, vertical,
+                    to the die edge; these are the supply pins
+=================== ======================================================
+
+On the workload run of the testbench, at TT and the signed-off period, the
+block draws 97.0 mW, of which 78.7 mW in the twelve SRAM macros, and the
+static drop is 0.92% (6.41 mV) on the worse rail, against 3% allowed (first
+clean build, :doc:`../runs/signoff_clean`). Sign-off takes the macro powers
+from the specification (3.5 mW for each ``fakeram_256x64`` and 2.5 mW for
+each ``fakeregfile_128x64``) scaled by the workload's activity, and feeds the
+grid at every M7 strap. Both figures are estimates.
+
+Clocks
+------
+
+``clk`` (``core_clk``, 800 MHz) and ``pclk`` (``apb_clk``, 100 MHz) are
+asynchronous to each other. Each has its own tree inside the block, built
+with BUFx12 and BUFx8 LVT buffers, and the ten SRAM clock pins hang on the
+register tree at leaf depth. The chip should balance its own registers that
+talk to the block against the block's mean insertion delay, which is also
+the reference of every port budget.
+
+The hand-off SDCs list, at their top, the register whose clock arrival
+stands for the mean and its late and early arrival. On the third routed
+layout (``views/README.rst``) these were:
+
+======= ================================ ================================
+corner  ``core_clk``, late / early (ps)  ``apb_clk``, late / early (ps)
+======= ================================ ================================
+SS      344.9 / 298.9                    93.0 / 78.5
+TT      254.2 / 220.7                    67.2 / 57.2
+FF      203.8 / 178.0                    53.4 / 45.7
+======= ================================ ================================
+
+Sign-off read a mean ``core_clk`` latency of 319.5 ps, a skew of 52.1 ps
+and a clock-pin slew of 46.4 ps at TT on the first clean build, with every
+port register within 21.2 ps of the mean (30 ps allowed). A top that
+balances its own registers to these arrivals keeps the port budgets as
+stated.
+
+The SDC allows 35 ps of setup and 8 ps of hold uncertainty on each clock,
+with 5% OCV derates on every cell and net (10% on the SRAM cells, which
+have only a typical view).
+
+Port budgets
+------------
+
+Each budget is the time outside the block, from the neighbour's register to
+the pin or back, counted from the block's mean clock arrival. The block
+meets its share inside.
+
+============== ================================== ========= ================================
+interface      ports                              outside   what it assumes of the neighbour
+============== ================================== ========= ================================
+ingress        ``in_valid``, ``in_data``,         560 ps    a register within 560 ps of
+               ``in_ready``                                 the pin, both ways
+router         ``out_ready``, ``out_valid``,      810 ps    the router arbitrates
+               ``out_data``, ``out_last``                   ``out_ready`` without a register,
+                                                            so only 440 ps of the cycle
+                                                            reach the block
+APB            ``apb_*``                          4 ns      an APB3 master on ``pclk``
+scan (shift)   every port                         4 ns      a tester at 100 MHz
+============== ================================== ========= ================================
+
+Every input is timed with a BUFx4_ASAP7_75t_R driver and every output with a
+4 fF load. The minimum delays are 0, so hold at each port is checked
+against the mean arrival.
+
+Resets
+------
+
+Both resets are active low and asynchronous to every clock. Each enters a
+two-flop synchronizer on its own clock, and every flop behind it has a
+synchronous reset, so the clock must run while a reset is asserted.
+
+=========== ==================== ===============================================
+reset       minimum low time     notes
+=========== ==================== ===============================================
+``rst_n``   8 cycles of ``clk``  clears the core; ``in_ready`` and ``out_valid``
+                                 are low until the core runs
+``presetn`` 4 cycles of ``pclk`` returns the registers to their defaults and
+                                 clears ENABLE
+=========== ==================== ===============================================
+
+The two resets need no order between them. An APB reset alone stops the
+core after its batch, and a core reset alone leaves the registers as they
+are. After both, software writes SETUP and then ENABLE, as in
+:doc:`interface`.
+
+Scan
+----
+
+The block has 16 scan chains of mux-D flops (SDFHx1), shifted at 100 MHz
+with ``scan_en`` high. Chains 0 to 14 hold the 7,147 ``core_clk`` flops and
+shift on ``clk``. Chain 15 holds the 126 ``apb_clk`` flops and shifts on
+``pclk``, so no chain crosses between the clocks. The chain outputs come
+from QN, so each chain inverts from one flop to the next, and the
+pattern tool must read the netlist for that.
+
+=========== ========== =========== ==================
+chains      clock      flops each  ports
+=========== ========== =========== ==================
+0 to 14     ``clk``    476 or 477  ``scan_in[14:0]``,
+                                   ``scan_out[14:0]``
+15          ``pclk``   126         ``scan_in[15]``,
+                                   ``scan_out[15]``
+=========== ========== =========== ==================
+
+``scan_en`` is static in each mode (0 in functional operation, 1 for the
+whole shift) and also holds every clock gate open during shift. It has its
+own buffer tree inside the block.
+
+Hold margin for flat timing
+---------------------------
+
+The chip's flat timing reads hold inside a block a few picoseconds worse
+than the block timed alone. The block therefore leaves at least 10 ps of
+internal hold slack at every corner in both modes after extraction.
+
+On the first clean build, sign-off read hold slack of +22.7, +21.4 and
++11.0 ps at SS, TT and FF in both modes. The flow repairs hold to 15 ps on
+placement estimates and 16 ps on routed estimates, and the ECO rounds after
+fill repair what the extracted wires still show below 12 ps, so at least
+10 ps stays inside after extraction. :doc:`constraints` derives these
+margins.
+
+Estimates and open items
+------------------------
+
+- Every path that starts or ends at an SRAM, the power figure and the IR
+  drop rest on the macros' abstract, typical-only models (``fakeram_256x64``,
+  ``fakeregfile_128x64``) and are estimates. The SDC gives those cells 10%
+  of OCV in place of 5% for that reason.
+- The IR drop is read with the supply fed at every M7 strap. The chip's own
+  bumps and its M8 and M9 grid decide the real drop, so the block's figure
+  adds to the chip's.
+- The timing models carry no OCV on their check values and only the late
+  delay in their tables (see Views). Flat timing with the netlist and SPEF
+  has neither limit.
+- The GDS has empty SRAM cells, to be filled with the real macros' layout.
+- The checks of the ECO stage (markers left, moved cells, open supplies)
+  have not been seen to fail on a bad input.
