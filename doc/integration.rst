@@ -98,7 +98,7 @@ Metal use
 The block uses every layer from M1 to M7, so the chip must not route over
 it below M8. M6 and M7 carry signals as well as the grid, with the straps
 on about a tenth of the tracks of each (10.8% of M6 and 10.0% of M7 on the
-third routed layout, ``scripts/check_layers.py``). Nothing in the GDS or the
+clean build, ``scripts/check_layers.py``). Nothing in the GDS or the
 DEF lies above M7.
 
 Power
@@ -116,9 +116,9 @@ M7 straps           0.544 um, 0.16 um apart, pairs every 10.8 um, vertical,
 =================== ======================================================
 
 On the workload run of the testbench, at TT and the signed-off period, the
-block draws 97.0 mW, of which 78.7 mW in the twelve SRAM macros, and the
-static drop is 0.92% (6.41 mV) on the worse rail, against 3% allowed (first
-clean build, :doc:`../runs/signoff_clean`). Sign-off takes the macro powers
+block draws 97.01 mW, of which 78.67 mW in the twelve SRAM macros, and the
+static drop is 0.92% (6.41 mV) on the worse rail, against 3% allowed
+(:doc:`../runs/signoff_clean`). Sign-off takes the macro powers
 from the specification (3.5 mW for each ``fakeram_256x64`` and 2.5 mW for
 each ``fakeregfile_128x64``) scaled by the workload's activity, and feeds the
 grid at every M7 strap. Both figures are estimates.
@@ -134,20 +134,20 @@ talk to the block against the block's mean insertion delay, which is also
 the reference of every port budget.
 
 The hand-off SDCs list, at their top, the register whose clock arrival
-stands for the mean and its late and early arrival. On the third routed
-layout (``views/README.rst``) these were:
+stands for the mean and its late and early arrival. In the functional
+SDCs of the clean build (``views/README.rst``) these are:
 
 ======= ================================ ================================
 corner  ``core_clk``, late / early (ps)  ``apb_clk``, late / early (ps)
 ======= ================================ ================================
-SS      344.9 / 298.9                    93.0 / 78.5
-TT      254.2 / 220.7                    67.2 / 57.2
-FF      203.8 / 178.0                    53.4 / 45.7
+SS      343.4 / 297.5                    93.7 / 79.1
+TT      253.0 / 219.6                    67.6 / 57.6
+FF      201.7 / 178.4                    53.8 / 46.0
 ======= ================================ ================================
 
-Sign-off read a mean ``core_clk`` latency of 319.5 ps, a skew of 52.1 ps
-and a clock-pin slew of 46.4 ps at TT on the first clean build, with every
-port register within 21.2 ps of the mean (30 ps allowed). A top that
+Sign-off read a mean ``core_clk`` latency of 320.4 ps at SS, a skew of
+52.3 ps and a clock-pin slew of 46.4 ps at TT, with every port register
+within 21.1 ps of the mean (30 ps allowed). A top that
 balances its own registers to these arrivals keeps the port budgets as
 stated.
 
@@ -230,8 +230,8 @@ The chip's flat timing reads hold inside a block a few picoseconds worse
 than the block timed alone. The block therefore leaves at least 10 ps of
 internal hold slack at every corner in both modes after extraction.
 
-On the first clean build, sign-off read hold slack of +22.7, +21.4 and
-+11.0 ps at SS, TT and FF in both modes. The flow repairs hold to 15 ps on
+Sign-off read hold slack of +23.6, +22.2 and +12.4 ps at SS, TT and FF in
+both modes (:doc:`../runs/signoff_clean`). The flow repairs hold to 15 ps on
 placement estimates and 16 ps on routed estimates, and the ECO rounds after
 fill repair what the extracted wires still show below 12 ps, so at least
 10 ps stays inside after extraction. :doc:`constraints` derives these

@@ -54,7 +54,7 @@ run                      stage reached      WNS (ps) TNS (ps) hold (ps) overflow
 :doc:`route_first`       final, extracted   -226.8   -269.2   -2.6      0        0   12,584     52,990
 :doc:`signoff_second`    final, extracted   +21.5    0        +1.4      0        0   12,635     53,106
 :doc:`signoff_third`     final, extracted   +16.6    0        +5.6      0        0   12,640     53,162
-:doc:`signoff_clean`     final, extracted   +11.2    0        +11.0     0        .   12,742     54,562
+:doc:`signoff_clean`     final, extracted   +29.3    0        +12.4     0        0   12,744     54,582
 ======================== ================== ======== ======== ========= ======== === ========== ======
 
 Trial 1 stopped at the constraint check ahead of the placer, and trial 2 did
@@ -69,9 +69,9 @@ freeze of the RTL and the outline in :doc:`rtl_freeze`. The
 :doc:`signoff_second` row carries the flow fixes, and sign-off's own figures
 for it are in that record. :doc:`signoff_third` is the layout that passed
 sign-off in both modes, and :doc:`be_eco` the ECO stage that repaired its hold
-to +11.2 ps at FF. :doc:`signoff_clean` is the first build of a clean
-checkout at the pinned 8 threads, whose DRC column is empty because its ECO
-stage broke the routing, and :doc:`final_picture` records how the routed
+to +11.2 ps at FF. :doc:`signoff_clean` is the build of a clean
+checkout at the pinned 8 threads that passed sign-off, with its ECO round, and
+:doc:`release_1.0` the release run on it, and :doc:`final_picture` records how the routed
 picture is drawn.
 
 The netlist changed between the runs, because the RTL was still being edited,

@@ -244,6 +244,36 @@ unsubstituted (ODB-0269 when the marker report was written).
 Every DRT-1231 seen so far (three, on two layouts) was on an SE pin, so a
 round that routes at all now routes the scan-enable nets again too (133
 nets on the clean build, 253 in all with the touched and neighbouring
-ones).
+ones). With that rule the functional round routed clean in one route of
+32.6 minutes on eight threads (with a CI run beside it), and no DRT-1231
+came up::
+
+  [INFO DRT-0199]   Number of violations = 5068.
+  [INFO DRT-0199]   Number of violations = 1368.
+  [INFO DRT-0199]   Number of violations = 1140.
+  [INFO DRT-0199]   Number of violations = 10.
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO func: 253 touched nets routed, 388 other nets whose wires changed
+  ECO func: 0 cells moved that should have stayed, 0 supply pins left open
+
+The shift round then read the same hold as the functional one and found
+nothing to repair, so its output is a copy of its input::
+
+  ECO shift before FF: setup WNS 1068.3 ps, TNS 0.0 ps, hold WNS 12.4 ps
+  ECO shift: no repair needed, .../6_2_eco.odb is a copy of .../6_1_eco.odb
+
+================ ================= =================
+figure           before the ECO    after, flow
+================ ================= =================
+setup, SS        +11.2 ps          +29.3 ps
+hold, SS         +36.3 ps          +36.6 ps
+hold, TT         +21.4 ps          +22.2 ps
+hold, FF         +11.0 ps          +12.4 ps
+================ ================= =================
+
+Sign-off's own figures for this layout are in :doc:`signoff_clean`. The
+route is still not quick, since the router's whole-die passes remain, and
+the stage's own checks (markers, moved cells, open supplies) have still not
+been seen to fail on a bad input.
 
 

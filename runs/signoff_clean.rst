@@ -14,8 +14,65 @@ decided what each step ran.
    follows it had changed, so the stages from the platform to fill were
    taken as built.
 
-At the time of writing the second step had not produced a final layout: the
-ECO rounds on this build are recorded in :doc:`be_eco`.
+The second step went through four commits of the ECO stage, each a
+clone over the same folder (the rounds are recorded in :doc:`be_eco`). The
+last, ``6f854aa``, routed the functional round clean and copied the shift
+round, and ``42ae050`` then only added the committed views, so its clone
+reran no stage before the sign-off run. Its stage times, in a second copy of
+the build folder (``release2``) made once the stages to fill were built:
+
+============================== ========= ========= =================================
+stage                          start     time      notes
+============================== ========= ========= =================================
+ECO, functional round          22:36:52  44.2 min  5 resized, 20 hold buffers, 253
+                                                   nets routed again in 32.6 min, 0
+                                                   markers
+ECO, shift round               23:21:04  3.1 min   FF hold +12.4 ps, input copied
+final files, GDS, reports      23:24:07  5.8 min
+views, hand-off SDCs           23:29:54  14.7 min  3 models and 6 SDCs, then their
+                                                   checks, all pass
+picture and project checks     23:45:20  7.5 min   scan shift, layers, SLVT, xcheck,
+                                                   B = 8, 12, 16
+project checks again           23:55     22 min    ``make signoff`` in a clone of
+                                                   ``42ae050``, no stage rerun
+sign-off run, ``--record``     00:17:06  16.5 min  ``-j 14``, in the same clone
+============================== ========= ========= =================================
+
+``make signoff SIGNOFF_FLAGS="--release --record"`` stopped at the sign-off
+command, which takes no ``--record`` in a release run, so the recording run
+was started by hand in that clone and the release run after it
+(:doc:`release_1.0`). The recording run gave::
+
+  SIGNOFF PASS elara_adi: 30 passed; not applicable: frozen, antenna, levels, record
+
+=============================== ==================================================
+figure                          value
+=============================== ==================================================
+setup slack, SS / TT / FF       +33.9 / +148.9 / +209.1 ps (``func``)
+hold slack, SS / TT / FF        +23.6 / +22.2 / +12.4 ps, the same in ``shift``
+clock latency, skew, slew       320.4 ps at SS, 52.3 ps, 46.4 ps at TT
+port registers                  within 21.1 ps of the mean
+placed cells, cell area         54,582, 7,551.6 um2, utilization 53.1%
+wire length                     342,120 um
+power (TT, workload)            97.01 mW, of which 78.67 mW in the macros
+static IR drop                  0.92% (6.41 mV)
+coverage, mutants               99.5% / 99.3%, 29 of 30 and 20 of 20
+hand-off views                  10 of 10 equal to the committed ones (``rebuilt``)
+=============================== ==================================================
+
+Hold is at least +10 ps at every corner in both modes and setup at SS at
+least +20 ps, as the closure asked. Power, IR drop and every SRAM path rest
+on the macros' abstract, typical-only models and are estimates. The
+project's own checks passed in the same ``make signoff``: scan shift through
+16 chains and 7,273 flops, the grid on 10.8% of the M6 and 10.0% of the M7
+tracks with nothing above M7, an SLVT share of 17.3%, the floorplan check,
+the four-state reset check, the workload at ``BATCH_LINES`` 8, 12 (refused)
+and 16, and ``make views-check``.
+
+Not checked: the release commit was not built again from an empty build
+folder. The empty-folder build is the first one, of ``d51b188``, and the
+later commits were built over its kept folder, which the content stamps make
+equivalent.
 
 First build
 -----------
@@ -87,7 +144,10 @@ spread lies between the gated leaves. The ECO stage repairs the setup path.
 Stages rebuilt by content
 -------------------------
 
-A second clone over the kept build folder, with only ``flow/be_eco.tcl``
+A clone of ``42ae050`` over the kept build folder, after the build of
+``6f854aa``, wrote none of its 43 stage manifests and ran no stage, so its
+``make signoff`` went straight to the project's checks and the sign-off run.
+An earlier clone over the kept build folder, with only ``flow/be_eco.tcl``
 changed, reran nothing before the ECO stage::
 
   content_stamp: build/stamps/platform.inputs unchanged

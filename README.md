@@ -13,16 +13,13 @@ about 50,000 placed cells, four line-buffer and eight corner-turn SRAM macros.
 drawn from its GDS by `flow/route_image.py`: signal routing on M3 to M7 in
 blue, macros green, M6 straps purple, M7 straps red.*
 
-**Status: not signed off at the pinned thread counts.** The RTL is frozen
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The third routed layout passed
-a whole sign-off run in both modes ([runs/signoff_third.rst](runs/signoff_third.rst)),
-and again after the ECO stage repaired its hold ([runs/be_eco.rst](runs/be_eco.rst)),
-but it was not built by the committed flow at the pinned thread counts. The
-first clean build from an empty build folder ([runs/signoff_clean.rst](runs/signoff_clean.rst))
-met hold at every corner and failed routing, DRC and LVS through a fault of
-the ECO stage of its commit, which is now mended. Release 1.0 waits for a
-clean build that passes. Power, IR drop and every SRAM path rest on the
-macros' abstract, typical-only models, so those figures are estimates.
+**Status: signed off.** The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+A clean checkout built with the committed flow at 8 threads, through the ECO
+round that repaired its last setup and hold, passed a whole sign-off run in
+both modes at SS, TT and FF (`SIGNOFF PASS`, nothing pending), recorded from
+commit 42ae050 ([runs/signoff_clean.rst](runs/signoff_clean.rst)). Release
+1.0 waits for its release run. Power, IR drop and every SRAM path rest on the macros'
+abstract, typical-only models, so those figures are estimates.
 
 ## Targets and results
 
@@ -32,47 +29,49 @@ typical-only models and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS with OCV | setup +11.2 ps at SS (target +20), +139.3 at TT, +200.9 at FF | [signoff_clean](runs/signoff_clean.rst), first build |
-| hold inside the block | at least +10 ps at every corner, both modes | +22.7 / +21.4 / +11.0 ps at SS / TT / FF | signoff_clean, first build |
-| setup / hold uncertainty | 35 / 8 ps | in the SDC, `sdc` passes | signoff_clean, first build |
-| port budgets | ingress 560 ps, router 810 ps, APB 4 ns | in the SDC, `sdc` passes; port registers within 21.2 ps of the mean | signoff_clean, first build |
-| throughput | 1 point per cycle | 1.0000 (bench `workload`), and at B = 8 and 16 (`scripts/batch_lines.py`) | signoff_clean, first build |
-| placed cells | about 50,000 | 54,562 placed instances in sign-off's count, 7,550 um2 of cells | signoff_clean, first build |
-| outline | about 1.6:1 | die 203.850 x 127.440 um (25,979 um2), 1.600 | signoff_clean, first build |
-| SLVT share | at most 32% | 17.3% (`scripts/slvt_share.py`) | signoff_clean, first build |
-| grid on M6 / M7 tracks | at most 30% | 10.8% / 10.0% (`scripts/check_layers.py`) | signoff_third |
-| static IR drop | at most 3% per rail | 0.92% (6.41 mV), estimate | signoff_clean, first build |
-| power | (reported) | 97.0 mW at TT on the workload, estimate | signoff_clean, first build |
-| DRC, LVS, routing | clean | fail on the first clean build (9 shapes missing from the GDS, 15,350 V1 enclosure markers), from the ECO stage's extraction; pass on the third layout | signoff_clean, signoff_third |
-| clock slew | at most 60 ps at TT | 46.4 ps | signoff_clean, first build |
-| scan | 16 chains, shift through every chain | passes on the final netlist (`scripts/scan_shift.py`) | signoff_clean, first build |
-| coverage | 90% lines and branches | pass | signoff_clean, first build |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivors proved equal or argued ([doc/verification.rst](doc/verification.rst)) | signoff_third |
+| core clock | 800 MHz (1.25 ns) at SS with OCV | setup +33.9 ps at SS, +148.9 at TT, +209.1 at FF | [signoff_clean](runs/signoff_clean.rst) |
+| hold inside the block | at least +10 ps at every corner, both modes | +23.6 / +22.2 / +12.4 ps at SS / TT / FF | signoff_clean |
+| setup margin at SS | at least +20 ps | +33.9 ps | signoff_clean |
+| setup / hold uncertainty | 35 / 8 ps | in the SDC, `sdc` passes | signoff_clean |
+| port budgets | ingress 560 ps, router 810 ps, APB 4 ns | in the SDC, `sdc` passes; port registers within 21.1 ps of the mean | signoff_clean |
+| throughput | 1 point per cycle | 1.0000 (bench `workload`), and at B = 8 and 16 (`scripts/batch_lines.py`) | signoff_clean |
+| placed cells | about 50,000 | 54,582 placed instances, 7,551.6 um2 of cells, utilization 53.1% | signoff_clean |
+| outline | about 1.6:1 | die 203.850 x 127.440 um (25,979 um2), 1.600 | signoff_clean |
+| SLVT share | at most 32% | 17.3% (`scripts/slvt_share.py`) | signoff_clean |
+| grid on M6 / M7 tracks | at most 30% | 10.8% / 10.0% (`scripts/check_layers.py`) | signoff_clean |
+| nothing above M7 | no shape, pin or via | none in the GDS and DEF | signoff_clean |
+| static IR drop | at most 3% per rail | 0.92% (6.41 mV), estimate | signoff_clean |
+| power | (reported) | 97.01 mW at TT on the workload, 78.67 mW of it in the macros, estimate | signoff_clean |
+| DRC, LVS, routing | clean | pass | signoff_clean |
+| clock slew | at most 60 ps at TT | 46.4 ps | signoff_clean |
+| scan | 16 chains, shift through every chain | 7,273 flops shifted on the final netlist (`scripts/scan_shift.py`) | signoff_clean |
+| hand-off views | GDS, LEF, Liberty, SDC | each passes its own check (`make views-check`); the committed ones equal the built ones (`rebuilt`) | signoff_clean |
+| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed | signoff_clean |
+| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | signoff_clean |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved equal ([doc/verification.rst](doc/verification.rst)) | signoff_clean |
 
 ## What is closed and what is open
 
-Closed: every stage rebuilds by content; the hold margin of at least 10 ps
-at every corner; the ECO stage, which repaired and routed the third layout
-to a passing sign-off run; the hand-off views, each with its own check
-(`make views-check`); the componentwise accuracy check; proofs for three of
-the four mutant survivors.
+Closed: the clean build's sign-off at the pinned thread counts; stages
+rebuilt by content; at least 10 ps of hold inside the block at every
+corner; the ECO stage in the chain; the hand-off views, each with its own
+check; the componentwise accuracy check; proofs for three of the four
+mutant survivors.
 
 Open:
 
-- Sign-off of the clean build at the pinned thread counts, and with it the
-  figures of the table above and release 1.0. Setup at SS on the first
-  clean build was +11.2 ps against the 20 ps target, and the ECO round that
-  repairs it had not yet routed clean on that build.
 - The ECO stage's incremental route is not quick: it runs the router's
-  whole-die passes (63 minutes on four threads on the third layout), and it
-  has stopped on DRT-1231 at SE pins of untouched flops. A route started
-  again in the same session after a failed one is not to be trusted.
+  whole-die passes (32.6 minutes on 8 threads for 253 nets on the clean
+  build). DRT-1231 at SE pins of untouched flops stopped three earlier
+  routes, and its cause is not understood.
 - The timing models carry no OCV on their check values and only the late
   delay in their tables, so a top that times the block from them must add
   margin (`views/README.rst`).
 - The forward stage gate-reset mutant is proved for stages 7 and 8 only.
-- `signoff/pending` is empty: the failing checks above belong to a build,
-  not to a committed state that sign-off has judged.
+- The release commit was built over the kept folder of an empty-folder
+  build of an earlier commit, not from an empty folder itself.
+
+Estimates: power, IR drop and every path that starts or ends at an SRAM.
 
 ## Tools
 
