@@ -166,7 +166,7 @@ ci: function unit-tests xcheck batch-lines ci-flow
 floorplan-check: $(FLOW_BUILD)/3_3_place.odb
 	openroad -python -no_init scripts/check_floorplan.py $< $(PLATFORM_DIR)
 
-# SIGNOFF_FLAGS passes --record or --release to the run.
+# SIGNOFF_FLAGS passes --record or --release to the run, one at a time.
 SIGNOFF_FLAGS ?=
 signoff: final views views-check final-picture floorplan-check scan-check layer-check slvt-check xcheck batch-lines
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS)

@@ -41,7 +41,7 @@ sign-off run, ``--record``     00:17:06  16.5 min  ``-j 14``, in the same clone
 ``make signoff SIGNOFF_FLAGS="--release --record"`` stopped at the sign-off
 command, which takes no ``--record`` in a release run, so the recording run
 was started by hand in that clone and the release run after it
-(:doc:`release_1.0`). The recording run gave::
+(:doc:`release_1.0`, ``SIGNOFF PASS elara_adi: 31 passed``). The recording run gave::
 
   SIGNOFF PASS elara_adi: 30 passed; not applicable: frozen, antenna, levels, record
 

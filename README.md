@@ -17,8 +17,10 @@ blue, macros green, M6 straps purple, M7 straps red.*
 A clean checkout built with the committed flow at 8 threads, through the ECO
 round that repaired its last setup and hold, passed a whole sign-off run in
 both modes at SS, TT and FF (`SIGNOFF PASS`, nothing pending), recorded from
-commit 42ae050 ([runs/signoff_clean.rst](runs/signoff_clean.rst)). Release
-1.0 waits for its release run. Power, IR drop and every SRAM path rest on the macros'
+commit 42ae050 ([runs/signoff_clean.rst](runs/signoff_clean.rst)). **Release
+1.0** is that layout: `signoff run --release` passed on it (31 passed,
+nothing pending, [runs/release_1.0.rst](runs/release_1.0.rst)), and the tag
+v1.0 marks its record. Power, IR drop and every SRAM path rest on the macros'
 abstract, typical-only models, so those figures are estimates.
 
 ## Targets and results
