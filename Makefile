@@ -147,6 +147,7 @@ unit-tests: platform
 	sh tests/picture/run.sh
 	sh tests/model/run.sh
 	sh tests/flowlog/run.sh
+	sh tests/eco/run.sh
 
 xcheck:
 	sh tests/xcheck/run.sh

@@ -1,5 +1,6 @@
 # Timing ECO on the routed and filled database, in one mode a run
 source [file dirname [info script]]/be_setup.tcl
+source [file dirname [info script]]/eco_checks.tcl
 
 set mode $::env(BE_MODE)
 set input $::env(BE_ECO_INPUT)
@@ -51,10 +52,7 @@ foreach corner {SS TT FF} {
 report_slack "ECO $mode before"
 
 # Cells and connections before repair
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set cells_before [eco_cell_places $block]
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -115,9 +113,7 @@ global_connect
 set new_cells 0
 set changed_cells 0
 set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+dict for {name now} [eco_cell_places $block] {
   if {![dict exists $cells_before $name]} {
     incr new_cells
     dict set changed $name 1
@@ -259,14 +255,7 @@ while {1} {
   dict set touched [$net getName] 1
   puts "ECO $mode: DRT-1231 on $pin, route again with [$net getName] unrouted (attempt [expr {$attempts + 1}])"
 }
-set markers 0
-set report [open $reports/eco_${mode}_route_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $report
+set markers [eco_drc_markers $reports/eco_${mode}_route_drc.rpt]
 puts "ECO $mode detailed route DRC markers: $markers"
 if {$markers > 0} {
   write_db $scratch_dir/eco_${mode}_routed.odb
@@ -289,22 +278,8 @@ check_placement -verbose
 report_design_area
 
 # Placement and supplies after the ECO
-set moved 0
-dict for {name cell} $cells_before {
-  set inst [$block findInst $name]
-  if {[dict exists $changed $name] || $inst eq "NULL"} continue
-  if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne $cell} {
-    incr moved
-  }
-}
-set open_supplies 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_supplies
-    }
-  }
-}
+set moved [eco_moved_cells $block $cells_before $changed]
+set open_supplies [eco_open_supplies $block]
 puts "ECO $mode: $moved cells moved that should have stayed, $open_supplies supply pins left open"
 if {$moved > 0 || $open_supplies > 0} {
   utl::error FLW 2 "ECO $mode moved $moved locked cells or left $open_supplies supply pins open"
