@@ -154,7 +154,7 @@ xcheck:
 
 # Equivalence proofs of the mutants that no test can catch (about 22 minutes)
 equiv:
-	bash tests/equiv/run.sh
+	EQUIV_JOBS=$(NUM_CORES) bash tests/equiv/run.sh
 
 batch-lines:
 	$(PYTHON) scripts/batch_lines.py

@@ -316,9 +316,12 @@ applies the fault's patch there, and builds a miter with
 unit with ``read_slang``, flattens both, and instantiates them in the proof's
 miter. The miter drives both copies with the same inputs, assumes what the
 rest of the block guarantees, and compares the outputs. SBY then proves it
-with ABC (``scorr``, then ``pdr``). The script fails on any verdict other
-than the expected one, a time-out included (900 s a proof, ``EQUIV_TIMEOUT``
-to change it). The patches of the faults are in ``tests/equiv/mutants/``.
+with ABC (``scorr``, then ``pdr``), or for the ``_state`` rows by
+k-induction of depth 14 (``smtbmc`` with Yices). The script fails on any
+verdict other than the expected one, a time-out included (900 s a proof,
+``EQUIV_TIMEOUT`` to change it). ``EQUIV_JOBS`` runs that many proofs side by
+side, each on one thread, and ``make equiv`` sets it to the thread count of
+the flow. The patches of the faults are in ``tests/equiv/mutants/``.
 
 A few things about the miters are not obvious:
 
@@ -346,14 +349,34 @@ A few things about the miters are not obvious:
 - ``store_fill`` replaces the mutant's ``tile_rows`` by the original's, which
   ``store_fill_rows`` proves equal in every cycle. This is what lets the
   second proof compare the copies without the invariant behind the first.
+- The ``_state`` rows cut out every instance of the combinational arithmetic
+  modules (Booth multiplier, carry-save tree, prefix adder, leading-zero
+  count and the reciprocal table) as functions. The original's instance
+  gets free outputs, and the mutant's twin takes the same outputs in every
+  cycle where its inputs equal the original's, and free ones otherwise. A
+  combinational module gives equal outputs for equal inputs, so no behaviour
+  of the pair is lost, and the solver never has to show two multipliers
+  equal. ``prepare.py`` refuses a listed module that holds a register or a
+  writable memory (``functions_refused``).
+- The same rows bring out the per-line state of both copies. The miter sets
+  a line's ``written`` bit when the original's first result for the line
+  comes out, and asserts that both copies then hold the same state for it,
+  and that the bit is set ten cycles after any beat of the line. It also
+  assumes that a later beat of a line enters only when the line is written
+  or its first beat came eight or nine cycles before. On every trace where
+  those assertions hold, this is the ingress rule itself, so it narrows
+  nothing. The rule then spans fourteen cycles, which makes the whole
+  property inductive at that depth.
 
 Every proof has a control, a patch in ``tests/cases/equiv_*.patch`` that
-makes the unit differ, and the same miter must fail on it. The times are from
-one run of every row on this copy, in two lists side by side (491 s and
-831 s), so the whole script takes about 22 minutes on one thread.
-``store_fill_drain_control`` was added later and timed alone. After the
-last change to ``prepare.py`` every row but ``forward_stage_control`` was run
-again (502 s and 177 s) and gave the same verdicts.
+makes the unit differ, and the same miter must fail on it. The times in the
+table are from one run of the first rows on this copy, in two lists side by
+side, and ``store_fill_drain_control`` was added later and timed alone. The
+``_state`` rows are timed in the last run of the whole script, with four
+proofs side by side (``EQUIV_JOBS=4``) beside two layout runs. That run
+followed the last change to ``prepare.py`` and the miters, gave every row
+its expected verdict, and took about 30 minutes. Its rows took from 1 to
+958 s there, ``forward_stage5_state`` the longest.
 
 =============================== ============================================= =========================================================== ======= =====
 proof                           fault and unit                                compared, and assumed of the inputs                          result  s
@@ -381,6 +404,16 @@ proof                           fault and unit                                co
 ``forward_stage7_cut``          the same fault in stage 7, units cut out      as above                                                     PASS    11
 ``forward_cut_control``         stage 3 loads only in reset, units cut out    as above                                                     FAIL    12
 ``forward_stage_control``       stage 3 loads only in reset                   as above                                                     FAIL    649
+``forward_stage1_state``        the fault in stage 1, functions cut,          as above, and the state of each line once written. The       PASS    743
+                                per-line state compared                       ingress rule is also stated over the last ten cycles.
+``forward_stage2_state``        the same in stage 2                           as ``forward_stage1_state``                                  PASS    470
+``forward_stage3_state``        the same in stage 3                           as ``forward_stage1_state``                                  PASS    766
+``forward_stage4_state``        the same in stage 4                           as ``forward_stage1_state``                                  PASS    817
+``forward_stage5_state``        the same in stage 5                           as ``forward_stage1_state``                                  PASS    958
+``forward_stage6_state``        the same in stage 6                           as ``forward_stage1_state``                                  PASS    665
+``forward_state_control``       stage 3 loads only in reset                   as ``forward_stage1_state``                                  FAIL    18
+``functions_refused``           none, the multiplier unit listed as a         the miter is not built, because the unit holds registers     REFUSED 1
+                                function
 ``store_fill_rows``             STORE_FILL's case match stuck at 1 in the     ``tile_rows`` of both stores in every cycle. Assumed: room   PASS    5
                                 logic of ``tile_rows``, ``elara_corner_turn`` before a batch begins, an end only for an open batch, at
                                 at 16 lines a batch                           most two open, a flush only with no batch open but one
@@ -395,31 +428,27 @@ proof                           fault and unit                                co
 The patches give each fault as source text, because the draw that left the
 last three is no longer on record, and the mutant check changes one bit of a
 netlist cell instead. For the FIFO and the forward pipe the draw's index is
-unknown. We prove entries 0 and 5 of the FIFO, and stages 7 and 8 of the
-forward pipe, whose registers hold only the beat's tag. For STORE_FILL the
-patch loads ``tile_rows`` on every ``fill_close`` in any state, which covers
-every way that the stuck case match can act on ``tile_rows``. The stuck match
-cannot be in the logic of ``store_state``, because a store in READY would
-then never drain and every run would fail.
+unknown. We prove entries 0 and 5 of the FIFO, and all eight stages of the
+forward pipe's stage loop (``gen_stage``), one of which the draw hit. For
+STORE_FILL the patch loads ``tile_rows`` on every ``fill_close`` in any state,
+which covers every way that the stuck case match can act on ``tile_rows``. The
+stuck match cannot be in the logic of ``store_state``, because a store in
+READY would then never drain and every run would fail.
 
 What the proofs leave open:
 
-- Forward stages 1 to 6. Their registers feed the arithmetic units, which
-  load them during a reset, so the copies' units hold different values after
-  it until the next valid beat. The cut proofs need the units' pins equal in
-  every cycle, so they cannot be used there. Sharing a unit's results only
-  while they are valid does not help either, because the pivot multiply-add
-  of a line's point 0 takes the line's state from before the batch, which
-  differs between the copies after a reset, and its result is discarded.
-  Without the cut the proof must carry equalities that hold only while valid
-  through the multipliers. ``forward_stage3`` timed out after 1500 s
-  (``scorr`` then ``pdr``), and ABC run by hand on its model with
-  ``scorr -F 4`` did not finish ``scorr`` in 15 minutes. It is kept out of
-  the default run and can be started by name. Without the cut, stage 7 also
-  timed out (1200 s). For
-  these stages the argument stands: everything that reads a stage is
-  qualified by its valid bit or by a later one derived from it, and a valid
-  stage was loaded from a valid one in both versions.
+- Forward stages 1 to 6 are proved only with the function cuts and the
+  state invariants. Their registers feed the arithmetic units, which load
+  them during a reset, so the copies' units hold different values after it
+  until the next valid beat, and the cut proofs (which need the units' pins
+  equal in every cycle) cannot be used. Without the function cuts the proof
+  must carry through the multipliers equalities that hold only while valid:
+  ``forward_stage3`` timed out after 1500 s (``scorr`` then ``pdr``), and
+  ABC run by hand on its model with ``scorr -F 4`` did not finish ``scorr``
+  in 15 minutes. With the function cuts alone, ``pdr`` had not converged
+  after 40 minutes, because it cannot reach the per-line state written long
+  before. ``forward_stage3`` is kept out of the default run and can be
+  started by name.
 - The NaN rule on the multiply-add's inputs. Operand a is -c'(i) and operand
   b is x(i+1). A NaN c'(i) makes the pivot of point i+1 NaN, then its
   reciprocal, then d'(i+1), and x(i+1) is either d'(n-1) itself or a

@@ -101,6 +101,107 @@ def cut(design, module_name, cuts):
     module.fixup_ports()
 
 
+function_ports = {}
+
+
+def base_name(kind):
+    """Module name without the instance path that read_slang --keep-hierarchy appends."""
+    return kind.lstrip("\\").split("$", 1)[0]
+
+
+def read_only(cell):
+    """Part of a table: a memory without write ports, read without a clock."""
+    kind = cell.type.str()
+    if kind in ("$meminit", "$meminit_v2"):
+        return True
+    if kind in ("$memrd", "$memrd_v2"):
+        return cell.getParam(ys.IdString("\\CLK_ENABLE")).is_fully_zero()
+    if kind in ("$mem", "$mem_v2"):
+        return (cell.getParam(ys.IdString("\\WR_PORTS")).as_int() == 0
+                and cell.getParam(ys.IdString("\\RD_CLK_ENABLE")).is_fully_zero())
+    return False
+
+
+def keep_function_modules(design, names):
+    """Keep the listed modules as cells through flatten, once each is seen to be combinational."""
+    kept = 0
+    for module in design.modules_.values():
+        if base_name(module.name.str()) not in names:
+            continue
+        for cell in module.cells_.values():
+            kind = cell.type.str()
+            if cell.is_mem_cell() and read_only(cell):
+                continue
+            if cell.is_builtin_ff() or cell.is_mem_cell():
+                fail(f"{module.name.str()}: {cell.name.str()} ({kind}) holds state, so it cannot be cut as a function")
+            if not kind.startswith("$") and base_name(kind) not in names:
+                fail(f"{module.name.str()}: {cell.name.str()} is an instance of {kind}, which is not cut")
+        module.set_bool_attribute(ys.IdString("\\keep_hierarchy"), True)
+        kept += 1
+    if kept == 0:
+        fail("no instance of " + ", ".join(sorted(names)))
+    return kept
+
+
+def cut_functions(design, module_name, names, copy):
+    """Replace each instance of a combinational module by new top ports, as cut() does.
+
+    The miter then gives the gate copy's instance the gold copy's outputs in
+    every cycle where the two instances' inputs are equal, and free outputs
+    otherwise. A combinational module computes the same outputs from the
+    same inputs, so every behaviour of the two copies is kept, and the proof
+    no longer carries the module's logic.
+    """
+    module = design.module(ys.IdString("\\" + module_name))
+    ports_of = function_ports.setdefault(copy, {})
+    for cell in list(module.cells_.values()):
+        if base_name(cell.type.str()) not in names:
+            continue
+        prefix = legal(cell.name.str().lstrip("\\"))
+        ports_of[prefix] = []
+        for port, signal in cell.connections_.items():
+            name = port.str().lstrip("\\")
+            wire = module.addWire(ys.IdString(f"\\function__{prefix}__{name}"), signal.size())
+            if cell.output(port):
+                wire.port_input = True
+                module.connect(signal, ys.SigSpec(wire))
+            else:
+                wire.port_output = True
+                module.connect(ys.SigSpec(wire), signal)
+            ports_of[prefix].append((name, cell.output(port)))
+        module.remove(cell)
+    module.fixup_ports()
+    return len(ports_of)
+
+
+def share_functions(module):
+    """Give each cut function of the gate copy the gold copy's outputs where their inputs are equal."""
+    def pin(copy, prefix, port):
+        wire = module.wire(ys.IdString(f"\\u_{copy}.function__{prefix}__{port}"))
+        if wire is None:
+            fail(f"{prefix}: no {port} pin in the {copy} copy")
+        return wire
+
+    if set(function_ports) != {"gold", "gate"} or function_ports["gold"] != function_ports["gate"]:
+        fail("the two copies have different instances to cut as functions")
+    for count, (prefix, ports) in enumerate(sorted(function_ports["gold"].items())):
+        gold_inputs = ys.SigSpec()
+        gate_inputs = ys.SigSpec()
+        for port, output in ports:
+            if not output:
+                gold_inputs.append(ys.SigSpec(pin("gold", prefix, port)))
+                gate_inputs.append(ys.SigSpec(pin("gate", prefix, port)))
+        same = module.addWire(ys.IdString(f"$function{count}_same"), 1)
+        module.addEq(ys.IdString(f"$function{count}_eq"), gold_inputs, gate_inputs, ys.SigSpec(same))
+        for port, output in ports:
+            if output:
+                gold = pin("gold", prefix, port)
+                free = module.addWire(ys.IdString(f"$function{count}_free_{port}"), gold.width)
+                module.addMux(ys.IdString(f"$function{count}_mux_{port}"), ys.SigSpec(free), ys.SigSpec(gold),
+                              ys.SigSpec(same), ys.SigSpec(pin("gate", prefix, port)))
+    return len(function_ports["gold"])
+
+
 def legal(name):
     return "".join(character if character.isalnum() else "_" for character in name).strip("_")
 
@@ -185,11 +286,16 @@ def build(design, files, name):
     top = os.environ["EQUIV_TOP"]
     options = os.environ.get("EQUIV_SLANG", "")
     cuts = os.environ.get("EQUIV_CUT", "").replace(",", " ").split()
+    functions = set(os.environ.get("EQUIV_FUNCTIONS", "").replace(",", " ").split())
+    if functions:
+        options += " --keep-hierarchy"
     for kept in cuts:
         options += f" --blackboxed-module {kept}"
     ys.run_pass(f"read_slang --top {top} {options} {files} {os.environ.get('EQUIV_LIB', '')}", design)
     ys.run_pass(f"hierarchy -top {top}", design)
     ys.run_pass("proc", design)
+    if functions:
+        print(f"{name}: {keep_function_modules(design, functions)} modules to cut as functions")
     ys.run_pass("flatten", design)
     ys.run_pass("memory_map", design)
 
@@ -199,6 +305,8 @@ def build(design, files, name):
     ys.run_pass("opt_clean", design)
     if cuts:
         cut(design, top, cuts)
+    if functions:
+        print(f"{name}: {cut_functions(design, top, functions, name)} instances cut as functions")
     probes = [name for name in os.environ.get("EQUIV_PROBE", "").split(",") if name]
     if probes:
         probe(design.module(ys.IdString("\\" + top)), probes, name == "gate" and os.environ.get("EQUIV_REPLACE") == "1")
@@ -224,5 +332,7 @@ ys.run_pass("proc", design)
 ys.run_pass("flatten", design)
 if os.environ.get("EQUIV_CUT"):
     print(f"miter: {share_cuts(design.top_module())} pins of cut instances joined or compared")
+if os.environ.get("EQUIV_FUNCTIONS"):
+    print(f"miter: {share_functions(design.top_module())} functions shared where their inputs are equal")
 ys.run_pass("opt_clean", design)
 ys.run_pass(f"write_rtlil {os.environ['EQUIV_OUT']}", design)

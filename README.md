@@ -57,8 +57,10 @@ typical-only models and are estimates.
 Closed: the clean build's sign-off at the pinned thread counts; stages
 rebuilt by content; at least 10 ps of hold inside the block at every
 corner; the ECO stage in the chain; the hand-off views, each with its own
-check; the componentwise accuracy check; proofs for three of the four
-mutant survivors.
+check; the ECO stage's own checks, each seen to fail on a bad input
+(`tests/eco/run.sh`); the componentwise accuracy check; equivalence proofs
+for the four mutant survivors, the forward stage gate reset at every stage
+of the pipe (`make equiv`).
 
 Open:
 
@@ -69,7 +71,6 @@ Open:
 - The timing models carry no OCV on their check values and only the late
   delay in their tables, so a top that times the block from them must add
   margin (`views/README.rst`).
-- The forward stage gate-reset mutant is proved for stages 7 and 8 only.
 - The release commit was built over the kept folder of an empty-folder
   build of an earlier commit, not from an empty folder itself.
 
