@@ -43,19 +43,20 @@ parasitics estimated from placement. Hold is with ideal clocks and 8 ps of
 uncertainty. Area is the cell and macro area of the database (taps included),
 and cells are placed standard cells without taps.
 
-======================== ================== ======== ======== ========= ======== === ========== ======
-run                      stage reached      WNS (ps) TNS (ps) hold (ps) overflow DRC area (um2) cells
-======================== ================== ======== ======== ========= ======== === ========== ======
-:doc:`trial_constraints` global placement   .        .        .         .        .   .          .
-:doc:`trial_stitch`      scan stitching     +49.1    0        .         .        .   .          .
-:doc:`trial_place`       detailed placement +30.3    0        -4.0      .        .   9,884      44,622
-:doc:`trial16_place`     detailed placement -27.6    -786     -4.7      .        .   12,162     49,733
-:doc:`place`             detailed placement -54.8    -2,177   -4.6      .        .   12,113     49,019
-:doc:`route_first`       final, extracted   -226.8   -269.2   -2.6      0        0   12,584     52,990
-:doc:`signoff_second`    final, extracted   +21.5    0        +1.4      0        0   12,635     53,106
-:doc:`signoff_third`     final, extracted   +16.6    0        +5.6      0        0   12,640     53,162
-:doc:`signoff_clean`     final, extracted   +29.3    0        +12.4     0        0   12,744     54,582
-======================== ================== ======== ======== ========= ======== === ========== ======
+============================ ================== ======== ======== ========= ======== === ========== ======
+run                          stage reached      WNS (ps) TNS (ps) hold (ps) overflow DRC area (um2) cells
+============================ ================== ======== ======== ========= ======== === ========== ======
+:doc:`trial_constraints`     global placement   .        .        .         .        .   .          .
+:doc:`trial_stitch`          scan stitching     +49.1    0        .         .        .   .          .
+:doc:`trial_place`           detailed placement +30.3    0        -4.0      .        .   9,884      44,622
+:doc:`trial16_place`         detailed placement -27.6    -786     -4.7      .        .   12,162     49,733
+:doc:`place`                 detailed placement -54.8    -2,177   -4.6      .        .   12,113     49,019
+:doc:`route_first`           final, extracted   -226.8   -269.2   -2.6      0        0   12,584     52,990
+:doc:`signoff_second`        final, extracted   +21.5    0        +1.4      0        0   12,635     53,106
+:doc:`signoff_third`         final, extracted   +16.6    0        +5.6      0        0   12,640     53,162
+:doc:`signoff_clean`         final, extracted   +29.3    0        +12.4     0        0   12,744     54,582
+:doc:`release_reproduction`  final, extracted   +29.3    0        +12.4     0        0   12,744     54,582
+============================ ================== ======== ======== ========= ======== === ========== ======
 
 Trial 1 stopped at the constraint check ahead of the placer, and trial 2 did
 not finish stitching. Its slack is from global placement. Overflow and DRC
@@ -71,8 +72,9 @@ for it are in that record. :doc:`signoff_third` is the layout that passed
 sign-off in both modes, and :doc:`be_eco` the ECO stage that repaired its hold
 to +11.2 ps at FF. :doc:`signoff_clean` is the build of a clean
 checkout at the pinned 8 threads that passed sign-off, with its ECO round, and
-:doc:`release_1.0` the release run on it, and :doc:`final_picture` records how the routed
-picture is drawn.
+:doc:`release_1.0` the release run on it, and :doc:`release_reproduction`
+the release commit built again from an empty build folder. :doc:`final_picture`
+records how the routed picture is drawn.
 
 The netlist changed between the runs, because the RTL was still being edited,
 so only the last row is one netlist from synthesis to placement. Its RTL is

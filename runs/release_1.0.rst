@@ -30,8 +30,9 @@ sign-off, release run           17.5 min  ``-j 14``, commit ``42ae050``
 
 The stages before the ECO ran at ``d51b188`` and were kept, since none of
 their inputs changed up to ``42ae050`` (the content stamps of each stage are
-in ``build/stamps/``). The release commit itself was not built again from
-an empty build folder.
+in ``build/stamps/``). The release commit itself was built again later
+from an empty build folder, with the same layout and verdict
+(:doc:`release_reproduction`).
 
 The committed views in ``views/`` are the ones that this build wrote, and
 sign-off's ``rebuilt`` check found all ten equal. The figures are in

@@ -20,7 +20,11 @@ both modes at SS, TT and FF (`SIGNOFF PASS`, nothing pending), recorded from
 commit 42ae050 ([runs/signoff_clean.rst](runs/signoff_clean.rst)). **Release
 1.0** is that layout: `signoff run --release` passed on it (31 passed,
 nothing pending, [runs/release_1.0.rst](runs/release_1.0.rst)), and the tag
-v1.0 marks its record. Power, IR drop and every SRAM path rest on the macros'
+v1.0 marks its record. A fresh clone of v1.0 with an empty build folder
+rebuilt the same layout (DEF and netlist equal byte for byte, the views
+equal to the committed ones) and passed `make signoff
+SIGNOFF_FLAGS=--release` in 3 hours 34 minutes with the same figures
+([runs/release_reproduction.rst](runs/release_reproduction.rst)). Power, IR drop and every SRAM path rest on the macros'
 abstract, typical-only models, so those figures are estimates.
 
 ## Targets and results
@@ -71,8 +75,6 @@ Open:
 - The timing models carry no OCV on their check values and only the late
   delay in their tables, so a top that times the block from them must add
   margin (`views/README.rst`).
-- The release commit was built over the kept folder of an empty-folder
-  build of an earlier commit, not from an empty folder itself.
 
 Estimates: power, IR drop and every path that starts or ends at an SRAM.
 
@@ -80,7 +82,7 @@ Estimates: power, IR drop and every path that starts or ends at an SRAM.
 
 The project needs the installed EDA tools: Yosys (with `read_slang`),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog,
-SymbiYosys with ABC (the equivalence proofs), KLayout's Python module
+SymbiYosys with ABC and Yices (the equivalence proofs), KLayout's Python module
 (`$PYTHON_EXE`), Python 3 with NumPy, and `signoff`, the sign-off command,
 which judges every check that it makes. Only its `SIGNOFF PASS` counts as
 signed off.
@@ -118,7 +120,7 @@ tool's version), so a new checkout over a kept build folder reruns nothing.
 | `make views-check` | each hand-off SDC read back alone, the abstract and the timing models checked |
 | `make final-picture` | `build/flow/final.png` of the routed layout |
 | `make signoff` | everything from a clean checkout to GDS and the views, the project's own checks, then the whole `signoff` run (`SIGNOFF_FLAGS=--release` for the release) |
-| `make equiv` | the equivalence proofs of the mutants that no test can catch (about 22 minutes) |
+| `make equiv` | the equivalence proofs of the mutants that no test can catch (about 30 minutes with four proofs at a time; make runs eight) |
 | `make bench` | the testbench under `signoff` |
 
 `build/` may be a link to a cache folder. Nothing in it is committed. The
