@@ -320,21 +320,71 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf clock buffers sized to their registers
+# CTS builds every level from BUFx8 and BUFx12, so a leaf buffer that clocks
+# eight registers is as large as the trunk, and the leaves switch most of the
+# tree's buffer power. Each leaf buffer takes the smallest of BUFx4 and
+# BUFx6f that keeps its registers' clock pins within the slew limit at SS,
+# and keeps its master where neither does. Balancing below measures the
+# result.
+set leaf_slew_limit_ps 45.0
+set leaf_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set leaf_sizes {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 0} continue
+  set registers 1
+  foreach load $loads {
+    if {![string match SDFH* [[$load getMaster] getName]]} {
+      set registers 0
+      break
+    }
+  }
+  if {!$registers} continue
+  set original [$inst getMaster]
+  set sized 0
+  foreach name $leaf_masters {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    set worst 0.0
+    foreach load $loads {
+      set worst [expr {max($worst, [get_property [get_pins [$load getName]/CLK] slew_max])}]
+    }
+    if {$worst <= $leaf_slew_limit_ps} {
+      set sized 1
+      break
+    }
+  }
+  if {!$sized} {
+    $inst swapMaster $original
+  }
+  dict incr leaf_sizes [[$inst getMaster] getName]
+}
+if {[dict size $leaf_sizes] == 0} {
+  error "no leaf clock buffers found"
+}
+estimate_parasitics -placement
+puts "leaf clock buffers: $leaf_sizes"
+
 # Domains balanced by measurement
 # With CTS's latency balancer off, the tree reaches every gate, root and SRAM
 # buffer within about 10 ps (225 to 235 ps at SS on the first trial without
 # it), and each domain's latency is then its own subtree's, 282 to 350 ps at
 # SS. The balancer's delay cells had left 1.0's domains 48.6 ps apart. Here
-# a domain whose registers arrive early on average gets BUFx2 cells in front
-# of its gate or root, one a pass, until it is within 11 ps of the target
-# (about half of what one cell adds at SS): the latest domain's mean less 10
-# ps before the first pass. BUFx2 is the smallest buffer the flow may use,
-# and every one of these cells switches at the clock rate. The SRAM buffers
-# aim 25 ps before the target, the early SRAM clock of the clock change (an
-# estimate, since the macros have a typical-only model).
-set balance_tolerance_ps 11.0
+# a domain whose registers arrive early on average gets BUFx2 cells, one a
+# pass, until it is within 8.5 ps of the target (half of what one cell adds
+# at SS). The target is the latest domain's mean less 12 ps before the first
+# pass, which keeps the mean latency within 1.0's. The SRAM buffers aim 25 ps
+# before the target, the early SRAM clock of the clock change (an estimate,
+# since the macros have a typical-only model).
+set balance_tolerance_ps 8.5
 set macro_early_ps 25.0
-set balance_below_latest_ps 10.0
+set balance_below_latest_ps 12.0
 set balance_passes 6
 set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
@@ -394,16 +444,78 @@ proc arrival_ss {pin} {
   error "no SS clock arrival at [get_full_name $pin]"
 }
 
-# A delay cell in front of an instance's clock input
-proc delay_in_front {inst master index} {
-  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-  set feed [$input getNet]
-  $input disconnect
-  lassign [clock_buffer $master $feed "clk_balance_$index" "clk_balance_net_$index"] buffer net
-  $input connect $net
-  lassign [$inst getLocation] x y
+# Delay cells of a domain
+# A clock gate's cells go behind it, between GCLK and its subtree, where they
+# switch only while the gate is open (1% to 75% of cycles on the workload).
+# That takes their delay out of the gate's own enable check, so a gate gets
+# them behind only where its enable has the slack for it, and in front of its
+# CLK input otherwise, like a root or an SRAM buffer. The cell nearest the
+# driver is the domain's own, which the later passes size or take out.
+proc is_behind {inst} {
+  return [dict exists $::behind_gates [$inst getName]]
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc own_delay_cell {driver} {
+  if {[is_behind $driver]} {
+    set loads [clock_loads [[$driver findITerm GCLK] getNet]]
+    if {[llength $loads] == 1 && [string match clk_balance_* [[lindex $loads 0] getName]]} {
+      return [lindex $loads 0]
+    }
+    return ""
+  }
+  set net [[clock_input $driver] getNet]
+  set cell [[driver_term $net] getInst]
+  if {[string match clk_balance_* [$cell getName]] && [llength [clock_loads $net]] == 1} {
+    return $cell
+  }
+  return ""
+}
+
+proc add_delay_cell {driver master index} {
+  set block [ord::get_db_block]
+  if {[is_behind $driver]} {
+    set output [$driver findITerm GCLK]
+    set subtree [$output getNet]
+    set net [odb::dbNet_create $block "clk_balance_net_$index"]
+    $net setSigType CLOCK
+    $output disconnect
+    $output connect $net
+    set buffer [odb::dbInst_create $block $master "clk_balance_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $subtree
+  } else {
+    set input [clock_input $driver]
+    set feed [$input getNet]
+    $input disconnect
+    lassign [clock_buffer $master $feed "clk_balance_$index" "clk_balance_net_$index"] buffer net
+    $input connect $net
+  }
+  lassign [$driver getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+proc remove_delay_cell {driver cell} {
+  set feed [[$cell findITerm A] getNet]
+  set load [[$cell findITerm Y] getNet]
+  [$cell findITerm A] disconnect
+  [$cell findITerm Y] disconnect
+  odb::dbInst_destroy $cell
+  if {[is_behind $driver]} {
+    set output [$driver findITerm GCLK]
+    $output disconnect
+    odb::dbNet_destroy $feed
+    $output connect $load
+  } else {
+    set input [clock_input $driver]
+    $input disconnect
+    odb::dbNet_destroy $load
+    $input connect $feed
+  }
 }
 
 # Clock buffers and domain drivers on a net, and the domains below each buffer
@@ -446,7 +558,7 @@ proc place_delays {net deficits step tolerance master} {
       }
     }
     if {$least > $tolerance && [scan_order::is_domain_driver $load]} {
-      delay_in_front $load $master $index
+      add_delay_cell $load $master $index
       incr index
       incr added
       foreach name $below {
@@ -459,6 +571,24 @@ proc place_delays {net deficits step tolerance master} {
   }
   return $added
 }
+
+set behind_slack_ps 150.0
+set behind_gates {}
+set gate_count 0
+set least_behind 1e9
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gate_count
+  set enable_slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {$enable_slack >= $behind_slack_ps} {
+    dict set behind_gates [$inst getName] 1
+    set least_behind [expr {min($least_behind, $enable_slack)}]
+  } else {
+    puts [format "delay cells in front of %s: enable slack %.1f ps" [$inst getName] $enable_slack]
+  }
+}
+puts [format "delay cells behind %d of %d clock gates, least enable slack among them %.1f ps" \
+  [dict size $behind_gates] $gate_count $least_behind]
 
 set balance_index 0
 set balance_step_ps 17.0
@@ -496,23 +626,93 @@ dict for {name mean} [domain_latencies] {
   set goal [expr {[string match macro_clkbuf_* $name] ? $target - $macro_early_ps : $target}]
   if {$mean <= $goal + $balance_tolerance_ps} continue
   set driver [$block findInst $name]
-  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-  set cell [[driver_term [$input getNet]] getInst]
-  if {![string match clk_balance_* [$cell getName]]} continue
-  set own_net [$input getNet]
-  if {[llength [clock_loads $own_net]] != 1} continue
+  set cell [own_delay_cell $driver]
+  if {$cell eq ""} continue
   set cell_delay [expr {[arrival_ss [get_pins [$cell getName]/Y]] - [arrival_ss [get_pins [$cell getName]/A]]}]
   if {$mean - $cell_delay < $goal - $balance_tolerance_ps} continue
-  set feed [[$cell findITerm A] getNet]
-  $input disconnect
-  [$cell findITerm A] disconnect
-  [$cell findITerm Y] disconnect
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $own_net
-  $input connect $feed
+  remove_delay_cell $driver $cell
   incr removed
 }
 puts "balance trim: $removed delay cells removed"
+estimate_parasitics -placement
+
+# Delay cells sized to the goal
+# A BUFx2 adds 17 ps at SS on average, but up to 26 ps in front of a gate
+# with a heavy subtree, so some domains end a whole step from their goal. The
+# cell right in front of each domain driver then takes whichever of four
+# masters leaves the domain mean nearest the goal, and a domain without one
+# that sits more than 4 ps early gets one where that helps. A pin property
+# query brings the clock arrivals up to date far faster than a full update.
+proc domain_clock_pins {driver} {
+  set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+  set nets [list [[$driver findITerm $output] getNet]]
+  set pins {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc domain_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    get_property $pin arrival_max_rise
+    set sum [expr {$sum + [arrival_ss $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set trim_early_ps 4.0
+set sized_cells 0
+set added_cells 0
+dict for {name mean} [domain_latencies] {
+  set goal [expr {[string match macro_clkbuf_* $name] ? $target - $macro_early_ps : $target}]
+  set driver [$block findInst $name]
+  set cell [own_delay_cell $driver]
+  set own [expr {$cell ne ""}]
+  if {!$own && $mean > $goal - $trim_early_ps} continue
+  set pins [domain_clock_pins $driver]
+  set best_master ""
+  set best_error [expr {abs([domain_mean $pins] - $goal)}]
+  if {!$own} {
+    add_delay_cell $driver [[ord::get_db] findMaster [lindex $trim_masters 0]] $balance_index
+    incr balance_index
+    set cell [own_delay_cell $driver]
+    estimate_parasitics -placement
+  } else {
+    set best_master [[$cell getMaster] getName]
+  }
+  set original $best_master
+  foreach master $trim_masters {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    set error [expr {abs([domain_mean $pins] - $goal)}]
+    if {$error < $best_error} {
+      set best_master $master
+      set best_error $error
+    }
+  }
+  if {$best_master ne ""} {
+    $cell swapMaster [[ord::get_db] findMaster $best_master]
+    if {$own && $best_master ne $original} {
+      incr sized_cells
+    } elseif {!$own} {
+      incr added_cells
+    }
+  } else {
+    remove_delay_cell $driver $cell
+  }
+}
+puts "balance sizing: $sized_cells delay cells sized, $added_cells added"
 estimate_parasitics -placement
 
 
@@ -566,7 +766,7 @@ report_slack "after tree"
 tighten_scan_input_hold
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+repair_hold 15 -max_buffer_percent 40 -verbose
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement

@@ -34,16 +34,31 @@ report_slack "global route"
 # Repair on global-route parasitics
 # Slew gets 10% of margin, because the routed layout read 0.3223 ns on 11
 # pins against the 0.32 ns limit after a repair without one. Setup gets 20 ps
-# and hold the flow's last margin of 16 ps (see the tree stage).
+# and hold the flow's last margin of 16 ps (see the tree stage), 10 ps more at
+# the SRAM inputs.
 tighten_scan_input_hold
+widen_sram_hold 10
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 16 -verbose
+repair_hold 16 -verbose
 
 global_route -start_incremental
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+
+# Hold again after legalizing
+# On a trial, legalizing and rerouting the repaired nets left one scan input
+# 3.8 ps short of hold where the repair had reached 16 ps, so a second round
+# runs wherever the routed estimate falls 1 ps below the margin.
+estimate_parasitics -global_routing
+if {[sta::worst_slack_cmd min] * 1e12 < 15.0} {
+  report_slack "global route before the second hold round"
+  global_route -start_incremental
+  repair_hold 16 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
+}
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, and check_antennas then

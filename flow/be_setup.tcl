@@ -94,6 +94,55 @@ proc tighten_scan_input_hold {} {
   puts "scan inputs: min input delay -$::port_window_ps ps from the chain head's clock pin on $count ports"
 }
 
+# Hold repair with the HB delay cells
+# The platform bars the HB cells with its *xp* pattern, and repair_timing then
+# pads hold with BUFx2, the buffer with the most delay for its area that is
+# left. A hold cell drives one short net, so the weak HB drive does no harm,
+# and an HB cell gives several times the delay of a BUFx2 of the same area.
+# During hold repair the HB cells are therefore the only buffers allowed.
+proc repair_hold {margin args} {
+  set buffers [get_lib_cells */BUF*_ASAP7_75t_*]
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  if {[llength $delay_cells] == 0} {
+    error "no HB delay cells in the loaded libraries"
+  }
+  set_dont_use $buffers
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $delay_cells
+  unset_dont_use $buffers
+}
+
+# SRAM input hold margin
+# On the first routed trial of the shared tree, hold slack at the SRAM inputs
+# fell by up to 11.5 ps at FF from the global-route estimate to the extracted
+# wires, while the register endpoints kept theirs. The last hold repair
+# therefore counts an extra margin at the SRAM clock pins, as clock
+# uncertainty on those pins in the flow's session only.
+proc widen_sram_hold {extra_ps} {
+  set text [read [set channel [open $::env(SDC_FUNC)]]]
+  close $channel
+  if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $text -> uncertainty]} {
+    error "no hold uncertainty for all clocks in $::env(SDC_FUNC)"
+  }
+  if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]} $text -> setup_uncertainty]} {
+    error "no setup uncertainty for all clocks in $::env(SDC_FUNC)"
+  }
+  set pins {}
+  foreach name $::macro_masters {
+    foreach cell [get_cells -quiet -filter "ref_name == $name" *] {
+      lappend pins {*}[get_pins -of_objects $cell -filter "is_clock == 1"]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no SRAM clock pins found"
+  }
+  # A pin's uncertainty replaces the clock's, so the setup value is set again.
+  set_clock_uncertainty -setup $setup_uncertainty $pins
+  set_clock_uncertainty -hold [expr {$uncertainty + $extra_ps}] $pins
+  puts "SRAM hold: uncertainty [expr {$uncertainty + $extra_ps}] ps on [llength $pins] clock pins"
+}
+
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -10,7 +10,7 @@ tighten_scan_input_hold
 estimate_parasitics -placement
 
 report_slack "shift before repair"
-repair_timing -hold -hold_margin 15 -verbose
+repair_hold 15 -verbose
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
