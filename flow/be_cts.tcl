@@ -572,6 +572,11 @@ proc place_delays {net deficits step tolerance master} {
   return $added
 }
 
+# The enable slack is read with the port budgets of the built tree, since
+# an enable fed from a port (out_ready into u_egress.u_load_gate) read 36 ps
+# less there than with the budgets before the tree.
+read_constraints $::env(SDC_FUNC) 1
+estimate_parasitics -placement
 set behind_slack_ps 150.0
 set behind_gates {}
 set gate_count 0
