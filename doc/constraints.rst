@@ -168,6 +168,30 @@ For a chain head at offset d from the mean, the routed hold slack is the
 flow's figure plus 30 - d, less what extraction changes in the data path.
 Sign-off reads the SDC's own delay of 0 from the mean.
 
+The SRAM inputs get 10 ps more at the last repair of the global-route
+stage. On the first routed trial of the 1.1 tree, their hold slack at FF
+fell by up to 11.5 ps from the global-route estimate to the extracted wires,
+against 4.4 ps at the registers. The flow sets the SDC's hold uncertainty
+plus 10 ps, and the SDC's setup uncertainty, on the SRAM clock pins in that
+session only (``widen_sram_hold`` in ``flow/be_setup.tcl``). Sign-off reads
+the SDC as it is.
+
+Early SRAM clock
+----------------
+
+The SRAMs are clocked early on purpose. The fakeram views ask for 50 ps of
+hold at every input, and on 1.0, with the macros on the same leaves as
+registers, 731 of the 3,941 hold cells sat on SRAM inputs. The tree stage
+finds the macros by their masters (``::clock_arrival::macros``), puts a
+buffer beside each macro's clock pins as a sink of the shared tree, and
+balances each of those buffers to 25 ps before the register target at SS.
+That is about 13 ps at FF, where the SRAM hold binds, and it costs the
+stages that end at a macro input the same amount of setup while the stages
+that start at a macro output gain it. The offset rests on the macros'
+typical-only view, so it is an estimate. ``report_macro_clocks`` prints each
+SRAM clock pin against the register mean at SS and FF in the tree and
+global-route logs, and the SRAM paths are signed off with the rest.
+
 Known limits of OpenSTA in shift
 --------------------------------
 

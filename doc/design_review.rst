@@ -195,7 +195,8 @@ in it, against this plan, the constraints, the flow and the 1.0 layout. The
 fix column gives what the change took from each finding. The trials that
 followed (runs/clock_tree_trials.rst) turned CTS's own latency balancer off
 and balance the domains by measurement instead, with delay cells in front of
-the early gates. That step came after the review and has not been reviewed.
+the early gates. That step came after this review and was reviewed with the
+later changes (below).
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +294,112 @@ the early gates. That step came after the review and has not been reviewed.
        so that a domain hop launches late and captures early. The chain ends
        and lengths stay as they are.
      - tree stage: scan order log; global route: ``scripts/hold_cells.py``
+
+Review of the balancing, leaf and hold change
+---------------------------------------------
+
+The next change to the tree stage (balancing by measurement, leaf clock
+buffers sized to their registers, delay cells behind the gates, a last pass
+that sizes each domain's own cell, hold repair with the HB delay cells, and
+10 ps more hold margin at the SRAM inputs at global route) was reviewed by a
+reader who had no part in it, against this plan, the earlier review and the
+stage before and after the change. The reviewer read the change and the
+public OpenROAD and OpenSTA sources and ran nothing. The release build came
+after the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CB-1
+     - A pin's clock uncertainty replaces the clock's in OpenSTA, so a hold
+       value alone on the SRAM clock pins leaves their setup checks with no
+       uncertainty in the global-route session.
+     - blocker
+     - The proc sets the SDC's setup value on the same pins as well.
+       Checked in a global-route session: the SRAM address setup path shows
+       35 ps of uncertainty after the call.
+     - global-route log: ``SRAM hold`` line
+   * - CB-2
+     - A cell behind a gate leaves the gate's own CLK early, and takes its
+       delay out of the enable's setup. ``u_egress.u_load_gate`` is fed from
+       ``out_ready`` with a fixed budget.
+     - blocker
+     - A gate takes its cells behind it only with at least 150 ps of enable
+       setup, read with the port budgets of the built tree. On a tree-only
+       trial that read 6.4 ps for ``u_egress.u_load_gate`` with its cells
+       behind, and the rule keeps that gate, ``u_r0_gate`` and both ingress
+       entries in front.
+     - tree stage log: each gate kept in front with its slack
+   * - CB-3
+     - Behind a gate, the BUFx2 drives the top of the subtree, and its saving
+       is only its own switching while the gate is closed.
+     - should fix
+     - Measured: on the tree-only trials the balancing cells fell from 0.52
+       to 0.22 mW with the workload's activity. Their slew is covered by
+       sign-off's clock slew and the flow's electrical report.
+     - trials record; sign-off ``clocks``
+   * - CB-4
+     - Leaf buffers sized by slew alone differ from their neighbours, and
+       that spread inside a domain is not balanced.
+     - should fix
+     - Measured as register skew over all register clock pins at the tree
+       (27.1 ps at SS on the tree-only trial, 30.3 ps before the leaf pass
+       with the older balance) and by the hold-cell count at global route.
+     - trials record; sign-off skew
+   * - CB-5
+     - A cell added by the sizing pass is measured before its nets have
+       parasitics.
+     - should fix
+     - The pass estimates parasitics after adding a cell.
+     - ``flow/be_cts.tcl``
+   * - CB-6
+     - In a domain with several cells the pass sizes the one nearest the
+       driver, which carries a light load, and never takes a cell out.
+     - should fix
+     - Not changed. On the tree-only trial the pass sized 144 cells and left
+       the register domains within 340.4 to 353.0 ps at SS.
+     - open
+   * - CB-7
+     - Stale arrivals, two pin sets, names with brackets, empty results, the
+       dont_use state after hold repair, stale comments.
+     - should fix
+     - The pass reads its starting error from the same pin set as its
+       candidates, and the arrivals are brought up to date by a pin query
+       before each reading. The leaf pass stops when it finds no leaf.
+       Bracketed names resolved on every trial (the pin counts matched).
+       The dont_use state is set back to the flow's own list.
+     - tree stage log
+   * - CB-8
+     - The platform bars the xp67 cells, an HB cell can take several loads
+       and half a wire, and no repair_design follows hold repair.
+     - should fix
+     - Checked at global route on a trial: no slew, capacitance or fanout
+       violation with 2,254 HB cells, and setup at SS 20.4 ps after hold
+       repair. Detailed routing of the release build shows their
+       routability.
+     - release build: route violations, electrical report
+   * - CB-9
+     - The 10 ps SRAM margin covers a loss from global route to extraction
+       whose cause is unknown.
+     - should fix
+     - Open. The release build's SRAM input slack is read from the global
+       route estimate and after extraction.
+     - release record
+   * - CB-10
+     - The plan's clocking section still describes 1.0.
+     - should fix
+     - The plan gives the 1.1 tree, the leaf rule, the balance rule and the
+       early SRAM clock.
+     - doc/plan.rst
+   * - CB-11
+     - A delay cell on a domain's own branch gets no common-path credit,
+       about 0.9 ps a cell each side at 5% OCV.
+     - note
+     - Counted in the sign-off slack.
+     - sign-off timing

@@ -207,13 +207,29 @@ and 2.5 mW for each 128x64 macro (34 mW of macros at ``BATCH_LINES`` = 16).
 Clocking
 --------
 
-Each clock has one tree, with the macros' clock pins joined to the register
-tree, clock wires estimated on M5, LVT clock buffers, and the registers on
-port paths within 30 ps of the mean arrival. Port delays count from that mean
-arrival (see :doc:`constraints`).
+Each clock has one tree, with clock wires estimated on M5, LVT clock buffers,
+and the registers on port paths within 30 ps of the mean arrival. Port delays
+count from that mean arrival (see :doc:`constraints`).
+
+On ``core_clk`` the tree's sinks are the 130 clock gates, 19 root buffers
+for the free registers (no more than 40 registers within 30 um behind each,
+a synchronizer's stages together) and one buffer beside the clock pins of
+each SRAM. CTS builds the tree above them without its latency balancer and a
+subtree under each. A leaf buffer is the smallest of BUFx4 and BUFx6f that
+keeps its registers' clock pins within 45 ps of slew at SS. The domains are
+then balanced by measurement at SS with BUFx2 delay cells, to within 8.5 ps
+of the latest domain's mean less 12 ps. A gate's cells sit behind it when
+its enable has 150 ps of setup, and in front of it otherwise, like those of
+a root. Each SRAM buffer aims 25 ps before that target, so the macros are
+clocked early on purpose, which takes hold cells off the SRAM inputs (an
+estimate, because the macros have a typical-only view).
 
 Each pipeline stage of 1.25 ns has about 1.02 ns of logic at SS once the
 35 ps of uncertainty, the clock-to-output of an LVT SDFH flop, its setup and
 5% OCV are taken off. A stage that starts at a macro output has about 0.89 ns,
 because the macros' typical-only view gives 218 ps of clock-to-output plus a
-10% derate. The stage contents are in :doc:`schedule` and :doc:`arithmetic`.
+10% derate, and gains the early SRAM clock. A stage that ends at a macro
+input loses it, about 25 ps at SS and 13 ps at FF. A gate's enable is
+captured at the gate's own clock pin, which is earlier than its registers by
+their subtree, so an enable path has about 100 ps less than a register
+stage. The stage contents are in :doc:`schedule` and :doc:`arithmetic`.

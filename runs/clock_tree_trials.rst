@@ -137,16 +137,88 @@ mW on 1.0, 8.00 mW on t6 (BUFx4 cells) and 7.77 mW on t11 (BUFx2 cells). The
 block's sign-off power comes from the workload's activity on the routed
 layout, which no trial reached, so the 5% target is open.
 
+Trials for the release build
+----------------------------
+
+Three changes came from reading t11. Its hold cells were BUFx2, one or more
+to an endpoint, because the platform bars the HB delay cells. Its 370
+balancing cells ran at the clock rate in front of the gates. Its leaf
+buffers were BUFx12 like the trunk, with a median of eight registers each.
+Power figures below come from an OpenROAD session at TT that maps sign-off's
+workload activity of 1.0 onto the trial netlist (each pin by name, the clock
+tree by its gate's output, buffers by their driver). On 1.0's own final
+layout and SPEF it gives sign-off's 97.01 mW exactly, and it reads 1.0's
+tree and global-route databases 0.39 mW low and 0.73 mW high. The session is
+a trial tool and not part of the flow.
+
+``t12`` is t11 with hold repair restricted to the HB cells (``repair_hold``
+in ``flow/be_setup.tcl``), 10 ps more hold margin at the SRAM inputs at
+global route, and the balance tolerance and target offset at 8.5 ps. ``t13``
+adds the leaf pass (BUFx4 or BUFx6f within 45 ps of slew at SS). The
+tree-only trials ``v7`` to ``v13`` stop after the tree and were judged on its
+database.
+
+======================== ========= ========= ========= =========
+figure                   1.0       t11       t12       t13
+======================== ========= ========= ========= =========
+hold cells, tree stage   3,394     2,051     1,589     1,700
+hold cells, shift        60        101       73        61
+hold cells, global route 467       529       493       493
+hold cells in all        3,921     2,681     2,155     2,254
+SS setup, global route   +0.1 ps   +21.7 ps  +21.0 ps  +20.4 ps
+FF hold, global route    +15.5 ps  +15.9 ps  +15.8 ps  -3.8 ps
+tree mean at SS          347.0 ps  339.3 ps  341.6 ps  346.6 ps
+tree skew at SS          53.6 ps   37.0 ps   30.3 ps   41.0 ps
+power at global route    97.74 mW  98.27 mW  98.09 mW  97.25 mW
+======================== ========= ========= ========= =========
+
+With the HB cells nearly every hold endpoint takes exactly one cell
+(HB4xp67, 2,154 of 2,155 in t12), and the hold cells draw 0.19 mW against
+0.42 mW. In t13 the leaf pass took the clock group from 4.30 to 3.44 mW, but
+the leaf delay rose by a few ps, which the old balance answered with whole
+BUFx2 steps, and the skew grew to 41.0 ps. t13 also ended global route with
+one scan input (``scan_in[4]`` into ``u_forward.u_pivot_fma.carry_1[19]``)
+3.8 ps short of hold after legalizing, where the repair had reached 16 ps,
+so the stage now repeats its hold repair once when that happens.
+
+The tree-only trials settled the balance:
+
+======= ========================================================= ============ ======== ======= ==========
+trial   change                                                    domain means skew     mean    power
+======= ========================================================= ============ ======== ======= ==========
+1.0     the 1.0 tree                                              319.0..362.5 53.6     347.0   96.62 mW
+v7      t12 with the leaf pass                                    336.4..360.5 41.0     346.6   96.38 mW
+v9      v7 with inner buffers sized too                           287.3..374.8 stopped          
+v11     cells behind the gates, last pass sizes each domain's own 340.4..353.0 27.1     347.2   96.16 mW
+        cell, target the latest less 8.5 ps
+v13     v11, cells in front of gates with under 150 ps of enable, 335.8..352.0 31.8     343.1   96.14 mW
+        target the latest less 12 ps
+v12     v13 with BUFx3 leaves allowed                             330.9..345.9 34.6     337.2   96.07 mW
+======= ========================================================= ============ ======== ======= ==========
+
+Sizing the inner buffers too (v9) added 21 ps to the latest domain and was
+stopped. Behind a gate, a cell switches only while the gate is open, and the
+balancing cells fell from 0.52 to 0.22 mW. The last pass takes out the
+overshoot of a BUFx2 in front of a heavily loaded gate (26 ps there against
+17 ps elsewhere): swapping that cell to BUFx6f moved ``u_pivot_fma``'s gate 1
+by 26.6 ps. The enable of a gate with its cells behind it loses their delay,
+and read with the port budgets of the built tree ``u_egress.u_load_gate``
+had 6.4 ps left in v11. v13 keeps the cells in front of the three gates
+under 150 ps (``u_egress.u_load_gate`` 37.0 ps, ``u_forward.u_r0_gate`` 88.0
+ps, ``u_ingress.gen_entry[1]`` 71.7 ps) and sets the target 12 ps below the
+latest domain, which keeps the mean within 1.0's at 4.7 ps more skew. BUFx3
+leaves (v12) saved only 0.08 mW, lowered the mean by 6 ps and raised the
+skew to 34.6 ps, so they were not taken.
+
+On 1.0 the tree-stage figures compare with sign-off's as 347.0 against 320.4
+ps for the mean and 53.6 against 52.3 ps for the skew, and the tree-stage
+power 96.62 mW against 97.01 mW. Read the same way, v13 (the release flow)
+comes to about 316.5 ps of mean latency, 30.5 ps of skew and, with the hold
+cells of t12, about 96.3 mW, short of the 96.1 mW goal.
+
 Open
 ----
 
-- Only t11 was routed, and only up to the ECO round's reading. The next step
-  is a full build of this flow and its sign-off.
-- The corner-turn SRAM read-address hold after routing (6.1 ps at FF) keeps
-  the ECO round in the flow.
-- Hold cells: the register-to-register pairs of the forward pipe need a
-  finer balance than one BUFx2 step.
-- Power: the delay cells add clock power, and the hold and setup cells that
-  they save are paid for in data power, which only the workload estimate
-  shows.
-- The balancing by measurement was not part of the reviewed change.
+- The release build (runs/release_1.1.rst) is the first full run of this
+  flow.
+- CB-6 and CB-9 of doc/design_review.rst stay open.
