@@ -141,12 +141,15 @@ Clocks
 
 ``clk`` (``core_clk``, 800 MHz) and ``pclk`` (``apb_clk``, 100 MHz) are
 asynchronous to each other. Each has its own tree inside the block, built
-with BUFx12 and BUFx8 LVT buffers. The twenty SRAM clock pins (``clk`` on each
-of the four ``fakeram_256x64``, ``rclk`` and ``wclk`` on each of the eight
-``fakeregfile_128x64``) hang on the register tree at leaf depth, through a
-BUFx12 beside each macro. The chip should balance its own registers that
-talk to the block against the block's mean insertion delay, which is also
-the reference of every port budget.
+with LVT buffers (BUFx12 and BUFx8 above the leaves, mostly BUFx4 at the
+leaves). On ``core_clk`` the 130 clock gates, 19 root buffers of the free
+registers and a BUFx12 beside each SRAM are the sinks of one tree, and the
+domains below them are balanced by delay cells. The twenty SRAM clock pins
+(``clk`` on each of the four ``fakeram_256x64``, ``rclk`` and ``wclk`` on each
+of the eight ``fakeregfile_128x64``) are clocked about 25 ps before the
+registers at SS on purpose (:doc:`constraints`). The chip should balance its
+own registers that talk to the block against the block's mean insertion
+delay, which is also the reference of every port budget.
 
 The hand-off SDCs list, at their top, the register whose clock arrival
 stands for the mean and its late and early arrival. In the functional
