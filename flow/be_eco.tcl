@@ -253,16 +253,10 @@ while {1} {
   }
   set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
   set pin [string map {\\ {}} $pin]
-  dict set touched [$net getName] 1
-  # The stopped pass leaves the touched nets half routed, and a second route
-  # over those wires once stalled with 1,652 markers, so every touched net
-  # starts again from its guides.
-  dict for {name flag} $touched {
-    set touched_net [$block findNet $name]
-    if {$touched_net ne "NULL" && [$touched_net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$touched_net getWire]
-    }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
+  dict set touched [$net getName] 1
   puts "ECO $mode: DRT-1231 on $pin, route again with [$net getName] unrouted (attempt [expr {$attempts + 1}])"
 }
 set markers [eco_drc_markers $reports/eco_${mode}_route_drc.rpt]
