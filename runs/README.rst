@@ -58,6 +58,7 @@ run                          stage reached      WNS (ps) TNS (ps) hold (ps) over
 :doc:`release_reproduction`  final, extracted   +29.3    0        +12.4     0        0   12,744     54,582
 :doc:`release_1.0.1`         final, extracted   +29.3    0        +12.4     0        0   12,744     54,582
 :doc:`clock_tree_trials`     global route       +21.7    0        +15.9     0        .   12,684     .
+:doc:`build_1.1_first`       routed, extracted  +41.0    0        +2.6      0        0   12,608     53,185
 ============================ ================== ======== ======== ========= ======== === ========== ======
 
 Trial 1 stopped at the constraint check ahead of the placer, and trial 2 did

@@ -219,6 +219,7 @@ cells of t12, about 96.3 mW, short of the 96.1 mW goal.
 Open
 ----
 
-- The release build (runs/release_1.1.rst) is the first full run of this
-  flow.
+- The first full run of this flow (runs/build_1.1_first.rst) was routed
+  and stopped in the ECO round's route. Its extracted clock lost the tree
+  stage's balance, and hold at FF missed the ECO trigger on 18 chain hops.
 - CB-6 and CB-9 of doc/design_review.rst stay open.

@@ -38,10 +38,18 @@ SRAM path rest on the macros' abstract, typical-only models, so those
 figures are estimates.
 
 The flow after cd5c97d is the clock tree work of release 1.1 and is not
-signed off: it has been judged at the tree and at global route only
-([runs/clock_tree_trials.rst](runs/clock_tree_trials.rst)). A release is
-rebuilt from its own commit, as [doc/releases.rst](doc/releases.rst)
-describes.
+signed off. Its trials are in
+[runs/clock_tree_trials.rst](runs/clock_tree_trials.rst), and its first
+full build from an empty folder ([runs/build_1.1_first.rst](runs/build_1.1_first.rst))
+was routed clean but stopped in the ECO round's incremental route (1,652
+router markers after a DRT-1231 retry), so it has no sign-off. On its
+extracted wires it needed 2,189 hold cells against 1.0's 3,921, read setup
++41.0 ps at SS against 11.2 ps, and missed the ECO round's hold trigger at
+FF (+2.6 ps on 18 chain hops). A release is rebuilt from its own commit, as
+[doc/releases.rst](doc/releases.rst) describes: release 1.0 from a fresh
+clone of d2e55df with an empty build folder by `make signoff
+SIGNOFF_FLAGS=--release`, as [runs/release_reproduction.rst](runs/release_reproduction.rst)
+records.
 
 ## Targets and results
 
@@ -87,7 +95,11 @@ Open:
 - The ECO stage's incremental route is not quick: it runs the router's
   whole-die passes (32.6 minutes on 8 threads for 253 nets on the clean
   build). DRT-1231 at SE pins of untouched flops stopped three earlier
-  routes, and its cause is not understood.
+  routes, and its cause is not understood. On the first 1.1 build it
+  stopped at an SI pin, and the round's second route in the same session
+  stalled with 1,652 markers ([runs/build_1.1_first.rst](runs/build_1.1_first.rst)).
+- Release 1.1 (the clock tree, hold cells, skew and power goals) is not
+  done: the 1.1 flow has not been signed off.
 - The timing models are fitted at the hand-off SDC's drive and load; away
   from them they follow the raw model's load tables and their check values
   do not move with the input slew (`views/README.rst`).
