@@ -113,8 +113,16 @@ fifth pass on each pass took no time and left 1,652 markers, 1,405 of them
 on clock nets that kept their wires (``clknet_0_*`` below the gates). A
 retry that destroyed the wires of every touched net (``2052bc2``) started
 from the same 7,355 markers, so the half-routed nets of the stopped pass
-were not the cause. That change was reverted. A second ``detailed_route``
-in the same session is the likely cause, and it is not yet shown.
+were not the cause. That change was reverted.
+
+The database that the round writes before routing (``eco_func_placed.odb``)
+was then routed in a new OpenROAD session at 12 threads, with the wire of
+``_01051_`` (the net of the DRT-1231 pin) destroyed and the stage's layers
+and settings. It started from 5,703 markers, like the first attempt, and
+reached 0 in its seventh pass (5,703, 1,814, 1,673, 15, 1, 1, 0) in 26
+minutes. The stall therefore comes from the second ``detailed_route`` in the
+same session, not from the layout. This route was a trial outside the
+stage and its result was not carried on.
 
 What was not run
 ----------------
@@ -126,8 +134,9 @@ are estimates from the filled database before the ECO.
 Next
 ----
 
-- Route the ECO round again from its saved database in a new session after
-  DRT-1231, rather than a second ``detailed_route`` in the same one.
+- After DRT-1231, route the ECO round again from its saved database in a
+  new OpenROAD session, as the trial above did, rather than a second
+  ``detailed_route`` in the same one.
 - Balance the domains on global-route parasitics, or again after routing.
   Against the tree stage's estimate, routing lowered the domain means by 15
   to 41 ps (27 ps on average, over the 14 domains listed in both readings),

@@ -97,7 +97,8 @@ Open:
   build). DRT-1231 at SE pins of untouched flops stopped three earlier
   routes, and its cause is not understood. On the first 1.1 build it
   stopped at an SI pin, and the round's second route in the same session
-  stalled with 1,652 markers ([runs/build_1.1_first.rst](runs/build_1.1_first.rst)).
+  stalled with 1,652 markers, while the same database routed clean in a new
+  session ([runs/build_1.1_first.rst](runs/build_1.1_first.rst)).
 - Release 1.1 (the clock tree, hold cells, skew and power goals) is not
   done: the 1.1 flow has not been signed off.
 - The timing models are fitted at the hand-off SDC's drive and load; away
