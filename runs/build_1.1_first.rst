@@ -71,8 +71,9 @@ power at TT on the workload      97.01 mW             96.30 mW (estimate)
 ================================ ==================== ====================
 
 Setup clears the ECO stage's 22 ps trigger by 19 ps. Hold at FF misses its
-12 ps trigger on 18 scan inputs of line-buffer seed registers, so the round
-repaired::
+12 ps trigger on 11 scan inputs, ten of them on line-buffer seed registers
+and one on ``u_forward.gen_stage[3]``, so the round repaired, to its 13 ps
+(18 endpoints)::
 
   [INFO RSZ-0046] Found 18 endpoints with hold violations.
           0 |       0 |       0 |            0 |    +0.0% |   2.569 |   0.000 | u_line_buffer.gen_seed_half[1].gen_seed[2].seed_q[8]$_DFF_P_/SI

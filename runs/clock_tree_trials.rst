@@ -221,5 +221,5 @@ Open
 
 - The first full run of this flow (runs/build_1.1_first.rst) was routed
   and stopped in the ECO round's route. Its extracted clock lost the tree
-  stage's balance, and hold at FF missed the ECO trigger on 18 chain hops.
+  stage's balance, and hold at FF missed the ECO trigger on 11 chain hops.
 - CB-6 and CB-9 of doc/design_review.rst stay open.

@@ -45,7 +45,7 @@ was routed clean but stopped in the ECO round's incremental route (1,652
 router markers after a DRT-1231 retry), so it has no sign-off. On its
 extracted wires it needed 2,189 hold cells against 1.0's 3,921, read setup
 +41.0 ps at SS against 11.2 ps, and missed the ECO round's hold trigger at
-FF (+2.6 ps on 18 chain hops). A release is rebuilt from its own commit, as
+FF (+2.6 ps, 11 chain hops under 12 ps). A release is rebuilt from its own commit, as
 [doc/releases.rst](doc/releases.rst) describes: release 1.0 from a fresh
 clone of d2e55df with an empty build folder by `make signoff
 SIGNOFF_FLAGS=--release`, as [runs/release_reproduction.rst](runs/release_reproduction.rst)
