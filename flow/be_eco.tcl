@@ -8,14 +8,7 @@ set output $::env(BE_ECO_OUTPUT)
 set reports $build_dir/reports
 
 read_db $input
-read_corners {SS TT FF}
-if {$mode eq "shift"} {
-  read_constraints $shift_sdc 1
-  time_shift_through_gates
-} else {
-  read_constraints $::env(SDC_FUNC) 1
-}
-set_routing_layers -signal $signal_layers -clock $clock_layers
+eco_read_timing $mode
 remove_fillers
 set block [ord::get_db_block]
 
@@ -220,36 +213,51 @@ foreach net [$block getNets] {
 global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
 write_db $scratch_dir/eco_${mode}_placed.odb
 
-# Incremental detailed route
+# Incremental detailed route, each attempt in a session of its own
 # Nets that keep their wires stay fixed through the router's first three
-# passes, each a pass over the whole die (12 to 23 minutes on four threads).
-# The router also reads about 900 spacing markers on the old wires (339 on M1
-# and about 560 on M2, the same with 4, 747 or 1,775 nets touched), and those
-# clear only in its fourth pass, which reroutes old nets around them. A pass
-# can stop on DRT-1231 for a pin of an untouched net, so that net's wire is
-# destroyed and the route runs again, up to four times.
+# passes, each a pass over the whole die. A pass can stop on DRT-1231 for a
+# pin of an untouched net; that net's wire is then destroyed and the route
+# runs again, up to four attempts. A second detailed_route in the session of
+# the first started from 7,355 markers and stalled at 1,652 (first 1.1 build),
+# while a new session on the same database, with the same net unrouted,
+# started from 5,703 and routed clean in seven passes. Every attempt therefore
+# runs flow/be_eco_route.tcl in a new OpenROAD session, from the database and
+# the cell and wire lists written here, and that session writes the output.
+set placed $scratch_dir/eco_${mode}_placed.odb
+set state $scratch_dir/eco_${mode}_state.tcl
 set route_log $scratch_dir/eco_${mode}_route.log
+set ::env(BE_ECO_ROUTE_INPUT) $placed
+set ::env(BE_ECO_STATE) $state
+file delete -force $output
 set attempts 0
 while {1} {
   incr attempts
+  write_db $placed
+  set file [open $state w]
+  foreach name {cells_before changed wire_entries touched} {
+    puts $file [list set $name [set $name]]
+  }
+  close $file
+  file delete -force $route_log
+  puts "ECO $mode: route attempt $attempts in a new session"
   set failed [catch {
-    tee -file $route_log [list detailed_route \
-      -output_drc $reports/eco_${mode}_route_drc.rpt \
-      -droute_end_iter 20 \
-      -verbose 1]
+    exec openroad -no_init -exit -threads $::env(NUM_CORES) $flow_dir/be_eco_route.tcl >@ stdout 2>@ stderr
   } message]
   if {!$failed} break
+  if {![file readable $route_log]} {
+    error "ECO $mode route session: $message, before its detailed route"
+  }
   set log [open $route_log]
   set text [read $log]
   close $log
   if {$attempts >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    error "ECO $mode detailed route: $message"
+    error "ECO $mode route session: $message"
   }
   # The database keeps the escaped brackets of the message in its names.
   set split [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
   if {$inst eq "NULL"} {
-    error "ECO $mode detailed route: $message, and the pin's cell was not found"
+    error "ECO $mode detailed route: DRT-1231 on $pin, and the pin's cell was not found"
   }
   set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
   set pin [string map {\\ {}} $pin]
@@ -257,46 +265,10 @@ while {1} {
     odb::dbWire_destroy [$net getWire]
   }
   dict set touched [$net getName] 1
+  dict unset wire_entries [$net getName]
   puts "ECO $mode: DRT-1231 on $pin, route again with [$net getName] unrouted (attempt [expr {$attempts + 1}])"
 }
-set markers [eco_drc_markers $reports/eco_${mode}_route_drc.rpt]
-puts "ECO $mode detailed route DRC markers: $markers"
-if {$markers > 0} {
-  write_db $scratch_dir/eco_${mode}_routed.odb
-  utl::error FLW 1 "ECO $mode left $markers router markers, see $scratch_dir/eco_${mode}_routed.odb"
+if {![file isfile $output]} {
+  error "ECO $mode: the route session ended without writing $output"
 }
-
-set rerouted 0
-dict for {name entries} $wire_entries {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [$wire count] != $entries} {
-    incr rerouted
-  }
-}
-puts "ECO $mode: [dict size $touched] touched nets routed, $rerouted other nets whose wires changed"
-
-# Fill and supplies
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-report_design_area
-
-# Placement and supplies after the ECO
-set moved [eco_moved_cells $block $cells_before $changed]
-set open_supplies [eco_open_supplies $block]
-puts "ECO $mode: $moved cells moved that should have stayed, $open_supplies supply pins left open"
-if {$moved > 0 || $open_supplies > 0} {
-  utl::error FLW 2 "ECO $mode moved $moved locked cells or left $open_supplies supply pins open"
-}
-write_db $output
-
-# Timing after extraction
-# The database is written, so the extraction can rewrite the wires here.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $scratch_dir/eco_${mode}_after.spef
-write_spef $spef
-foreach corner {SS TT FF} {
-  read_spef -corner $corner $spef
-}
-report_slack "ECO $mode after"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "ECO $mode: routed and written in attempt $attempts"

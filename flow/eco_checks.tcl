@@ -1,4 +1,16 @@
-# Placement, routing and supply checks of the timing-ECO stage
+# Timing setup and placement, routing and supply checks of the timing-ECO stage
+
+# Corners, constraints and routing layers of a round in one mode
+proc eco_read_timing {mode} {
+  read_corners {SS TT FF}
+  if {$mode eq "shift"} {
+    read_constraints $::shift_sdc 1
+    time_shift_through_gates
+  } else {
+    read_constraints $::env(SDC_FUNC) 1
+  }
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
 
 # Master, location and orientation of every cell, by name
 proc eco_cell_places {block} {
