@@ -35,12 +35,9 @@ report_slack "global route"
 # Slew gets 10% of margin, because the routed layout read 0.3223 ns on 11
 # pins against the 0.32 ns limit after a repair without one. Setup gets 20 ps
 # and hold the flow's last margin of 16 ps (see the tree stage), 10 ps more at
-# the SRAM inputs and 15 ps more at the chain hops between clock domains,
-# whose worst loss to the extracted wires was 18.9 ps against the 4 ps between
-# this margin and the ECO stage's trigger.
+# the SRAM inputs.
 tighten_scan_input_hold
 widen_sram_hold 10
-widen_scan_hop_hold 15
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_hold 16 -verbose

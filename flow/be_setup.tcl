@@ -113,11 +113,13 @@ proc repair_hold {margin args} {
   unset_dont_use $buffers
 }
 
-# Extra hold margin at chosen clock pins
-# Clock uncertainty on the pins, in the flow's session only, raises the hold
-# requirement of every path that they capture. A pin's uncertainty replaces
-# the clock's, so the SDC's setup value is set on them again.
-proc widen_hold {pins extra_ps what} {
+# SRAM input hold margin
+# On the first routed trial of the shared tree, hold slack at the SRAM inputs
+# fell by up to 11.5 ps at FF from the global-route estimate to the extracted
+# wires, while the register endpoints kept theirs. The last hold repair
+# therefore counts an extra margin at the SRAM clock pins, as clock
+# uncertainty on those pins in the flow's session only.
+proc widen_sram_hold {extra_ps} {
   set text [read [set channel [open $::env(SDC_FUNC)]]]
   close $channel
   if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $text -> uncertainty]} {
@@ -126,83 +128,19 @@ proc widen_hold {pins extra_ps what} {
   if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]} $text -> setup_uncertainty]} {
     error "no setup uncertainty for all clocks in $::env(SDC_FUNC)"
   }
-  if {[llength $pins] == 0} {
-    error "$what: no clock pins found"
-  }
-  set_clock_uncertainty -setup $setup_uncertainty $pins
-  set_clock_uncertainty -hold [expr {$uncertainty + $extra_ps}] $pins
-  puts "$what hold: uncertainty [expr {$uncertainty + $extra_ps}] ps on [llength $pins] clock pins"
-}
-
-# SRAM input hold margin
-# On the first routed trial of the shared tree, hold slack at the SRAM inputs
-# fell by up to 11.5 ps at FF from the global-route estimate to the extracted
-# wires, while the register endpoints kept theirs. The last hold repair
-# therefore counts an extra margin at the SRAM clock pins.
-proc widen_sram_hold {extra_ps} {
   set pins {}
   foreach name $::macro_masters {
     foreach cell [get_cells -quiet -filter "ref_name == $name" *] {
       lappend pins {*}[get_pins -of_objects $cell -filter "is_clock == 1"]
     }
   }
-  widen_hold $pins $extra_ps SRAM
-}
-
-# Scan hops between clock domains
-# On the first 1.1 build, the 775 chain hops whose launching flop hangs on
-# another clock gate than the capturing one, or that start at a port, lost up
-# to 18.9 ps of hold at FF from the global-route estimate to the extracted
-# wires (39 of them more than 10 ps), while the 6,498 hops within one domain
-# lost at most 8 ps. The two clock paths of such a hop part high in the tree, and
-# its data wire crosses the block. All 11 endpoints under the ECO stage's
-# 12 ps trigger were such hops, 10 of them into line-buffer seed registers.
-# The capturing flops of these hops get the extra margin, on all their paths.
-proc scan_hop_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set master [[$driver getMaster] getName]
-    if {![string match BUF* $master] && ![string match HB* $master]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
+  if {[llength $pins] == 0} {
+    error "no SRAM clock pins found"
   }
-  return NULL
-}
-proc clock_domain {inst} {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    return ""
-  }
-  return [[clock_root [$clock_pin getNet]] getName]
-}
-proc widen_scan_hop_hold {extra_ps} {
-  set block [ord::get_db_block]
-  set pins {}
-  set hops 0
-  foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
-    set inst [sta::sta_to_db_inst $cell]
-    incr hops
-    set source [scan_hop_source [$inst findITerm SI]]
-    set domain [clock_domain $inst]
-    if {$domain eq ""} {
-      error "[get_full_name $cell] has no clock net"
-    }
-    if {$source eq "NULL" || [clock_domain $source] ne $domain} {
-      lappend pins {*}[get_pins -of_objects $cell -filter "is_clock == 1"]
-    }
-  }
-  puts "scan hops: [llength $pins] of $hops cross clock domains or start at a port"
-  widen_hold $pins $extra_ps "scan hop"
+  # A pin's uncertainty replaces the clock's, so the setup value is set again.
+  set_clock_uncertainty -setup $setup_uncertainty $pins
+  set_clock_uncertainty -hold [expr {$uncertainty + $extra_ps}] $pins
+  puts "SRAM hold: uncertainty [expr {$uncertainty + $extra_ps}] ps on [llength $pins] clock pins"
 }
 
 # Routing layers
