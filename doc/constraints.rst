@@ -176,6 +176,19 @@ plus 10 ps, and the SDC's setup uncertainty, on the SRAM clock pins in that
 session only (``widen_sram_hold`` in ``flow/be_setup.tcl``). Sign-off reads
 the SDC as it is.
 
+On the first 1.1 build SRAM inputs lost up to 27.0 ps from the
+global-route estimate to the extracted wires, on pins with slack to spare,
+and the chain hops between clock domains (776 of the 7,273 hops, where the
+flop that drives the scan input hangs on another clock gate or root, or the
+hop starts at a port) lost up to 18.9 ps, against at most 8 ps for hops
+inside one domain. All 11 endpoints under the ECO stage's 12 ps trigger were
+such hops. A build that gave those hops 15 ps more at the same repair
+(``efef50e``, ``runs/build_1.1_hop_margin.rst``) cleared every hop (the
+worst read 12.9 ps) but met the trigger on an SRAM read address, which lost
+16.6 ps and read 11.2 ps. The cause of these losses is not known. The
+release flow keeps only the SRAM inputs' 10 ps, and the ECO round repairs
+what the main flow misses.
+
 Early SRAM clock
 ----------------
 

@@ -129,9 +129,9 @@ M7 straps           0.544 um, 0.16 um apart, pairs every 10.8 um, vertical,
 =================== ======================================================
 
 On the workload run of the testbench, at TT and the signed-off period, the
-block draws 97.01 mW, of which 78.67 mW in the twelve SRAM macros, and the
+block draws 96.30 mW, of which 78.67 mW in the twelve SRAM macros, and the
 static drop is 0.92% (6.41 mV) on the worse rail, against 3% allowed
-(:doc:`../runs/signoff_clean`). Sign-off takes the macro powers
+(release 1.1, :doc:`../runs/release_1.1`; 1.0 drew 97.01 mW). Sign-off takes the macro powers
 from the specification (3.5 mW for each ``fakeram_256x64`` and 2.5 mW for
 each ``fakeregfile_128x64``) scaled by the workload's activity, and feeds the
 grid at every M7 strap. Both figures are estimates.
@@ -141,8 +141,10 @@ Clocks
 
 ``clk`` (``core_clk``, 800 MHz) and ``pclk`` (``apb_clk``, 100 MHz) are
 asynchronous to each other. Each has its own tree inside the block, built
-with LVT buffers (BUFx12 and BUFx8 above the leaves, mostly BUFx4 at the
-leaves). On ``core_clk`` the 130 clock gates, 19 root buffers of the free
+with LVT buffers. On the release 1.1 layout ``core_clk`` has 301 BUFx12
+(12 of them beside the SRAMs), 863 BUFx4, 80 BUFx6f, 36 BUFx3 and 200 BUFx2
+besides its 130 clock gates; the leaves are BUFx4 or BUFx6f, and the delay
+cells that balance the domains start at BUFx2. On ``core_clk`` the 130 clock gates, 19 root buffers of the free
 registers and a BUFx12 beside each SRAM are the sinks of one tree, and the
 domains below them are balanced by delay cells. The twenty SRAM clock pins
 (``clk`` on each of the four ``fakeram_256x64``, ``rclk`` and ``wclk`` on each
@@ -153,21 +155,29 @@ delay, which is also the reference of every port budget.
 
 The hand-off SDCs list, at their top, the register whose clock arrival
 stands for the mean and its late and early arrival. In the functional
-SDCs of the clean build (``views/README.rst``) these are:
+SDCs of release 1.1 (``views/README.rst``) these are, with release 1.0's
+for a top that was balanced to it:
 
-======= ================================ ================================
-corner  ``core_clk``, late / early (ps)  ``apb_clk``, late / early (ps)
-======= ================================ ================================
-SS      343.4 / 297.5                    93.7 / 79.1
-TT      253.0 / 219.6                    67.6 / 57.6
-FF      201.7 / 178.4                    53.8 / 46.0
-======= ================================ ================================
+======= ================================ ================================ ================================
+corner  ``core_clk`` 1.1, late / early   ``core_clk`` 1.0, late / early   ``apb_clk`` 1.1, late / early
+======= ================================ ================================ ================================
+SS      335.8 / 289.5 ps                 343.4 / 297.5 ps                 92.1 / 78.6 ps
+TT      247.1 / 213.9 ps                 253.0 / 219.6 ps                 66.1 / 56.9 ps
+FF      198.2 / 171.5 ps                 201.7 / 178.4 ps                 51.8 / 44.8 ps
+======= ================================ ================================ ================================
 
-Sign-off read a mean ``core_clk`` latency of 320.4 ps at SS, a skew of
-52.3 ps and a clock-pin slew of 46.4 ps at TT, with every port register
-within 21.1 ps of the mean (30 ps allowed). A top that
-balances its own registers to these arrivals keeps the port budgets as
-stated.
+The timing models carry the clock insertion over all ``core_clk`` clock
+pins, SRAM pins included: early / late 259.8 / 359.3 ps at SS, 192.5 /
+265.1 ps at TT and 154.7 / 213.3 ps at FF (1.0: 267.3 / 377.5, 198.3 /
+277.2 and 160.6 / 222.1 ps).
+
+Sign-off read a mean ``core_clk`` latency of 312.6 ps at SS, a skew of
+43.7 ps and a clock-pin slew of 46.7 ps at TT, with every port register
+within 20.8 ps of the mean (30 ps allowed), on the release 1.1 layout
+(1.0: 320.4 ps, 52.3 ps, 46.4 ps and 21.1 ps). A top balanced to 1.0's
+arrivals sees 1.1's registers 3.5 to 7.9 ps earlier and loses that much
+from the port budgets: it balances its own registers to 1.1's arrivals
+instead, and then keeps the port budgets as stated.
 
 The SDC allows 35 ps of setup and 8 ps of hold uncertainty on each clock,
 with 5% OCV derates on every cell and net (10% on the SRAM cells, which
@@ -248,16 +258,21 @@ The chip's flat timing reads hold inside a block a few picoseconds worse
 than the block timed alone. The block therefore leaves at least 10 ps of
 internal hold slack at every corner in both modes after extraction.
 
-Sign-off read hold slack of +23.6, +22.2 and +12.4 ps at SS, TT and FF in
-both modes (:doc:`../runs/signoff_clean`). The flow repairs hold to 15 ps on
+Sign-off read hold slack of +26.5, +20.6 and +13.0 ps at SS, TT and FF in
+both modes on the release 1.1 layout (:doc:`../runs/release_1.1`; 1.0:
++23.6, +22.2 and +12.4 ps). The flow repairs hold to 15 ps on
 placement estimates and 16 ps on routed estimates. Two ECO rounds after fill
 (functional, then shift) then time the extracted wires. Each starts a hold
 repair when the worst hold at any corner is below 12 ps and works to 13 ps
 while keeping 20 ps of setup. The functional round also starts a setup
 repair when the worst setup at SS is below 22 ps and works to 25 ps. In the
-clean build the functional round read 11.2 ps of setup and 11.0 ps of hold
-and repaired both, and the shift round found nothing to repair
-(:doc:`../runs/release_reproduction` lists the lines).
+clean build of 1.0 the functional round read 11.2 ps of setup and 11.0 ps
+of hold and repaired both (:doc:`../runs/release_reproduction` lists the
+lines). In the release 1.1 build it read 41.0 ps of setup and 2.6 ps of hold
+at FF and repaired hold with 19 cells. In both the shift round found
+nothing to repair. Each route attempt of a round runs in an OpenROAD
+session of its own, and an attempt that stops on DRT-1231 leaves that pin's
+net unrouted for the next.
 :doc:`constraints` derives these margins.
 
 Each ECO round stops if the router leaves markers, if a cell that should

@@ -224,6 +224,17 @@ a root. Each SRAM buffer aims 25 ps before that target, so the macros are
 clocked early on purpose, which takes hold cells off the SRAM inputs (an
 estimate, because the macros have a typical-only view).
 
+On the release 1.1 layout (``runs/release_1.1.rst``) sign-off read a
+``core_clk`` skew of 43.7 ps at SS and a mean latency of 312.6 ps (1.0:
+52.3 and 320.4 ps). The clock insertion over all ``core_clk`` clock pins,
+early / late, is 259.8 / 359.3 ps at SS, 192.5 / 265.1 ps at TT and 154.7 /
+213.3 ps at FF. The functional hand-off SDCs place the port delays against
+reference arrivals, late / early, of 335.8 / 289.5 ps at SS, 247.1 / 213.9
+ps at TT and 198.2 / 171.5 ps at FF (1.0: 343.4 / 297.5, 253.0 / 219.6 and
+201.7 / 178.4 ps); ``views/README.rst`` lists both modes. A top balanced to
+1.0's arrivals would lose 3.5 to 7.9 ps of its port budgets, so it balances
+to these.
+
 Each pipeline stage of 1.25 ns has about 1.02 ns of logic at SS once the
 35 ps of uncertainty, the clock-to-output of an LVT SDFH flop, its setup and
 5% OCV are taken off. A stage that starts at a macro output has about 0.89 ns,

@@ -59,6 +59,8 @@ run                          stage reached      WNS (ps) TNS (ps) hold (ps) over
 :doc:`release_1.0.1`         final, extracted   +29.3    0        +12.4     0        0   12,744     54,582
 :doc:`clock_tree_trials`     global route       +21.7    0        +15.9     0        .   12,684     .
 :doc:`build_1.1_first`       routed, extracted  +41.0    0        +2.6      0        0   12,608     53,185
+:doc:`build_1.1_hop_margin`  routed, extracted  +42.9    0        +11.2     0        0   12,632     .
+:doc:`release_1.1`           final, extracted   +40.0    0        +13.0     0        0   12,610     53,204
 ============================ ================== ======== ======== ========= ======== === ========== ======
 
 Trial 1 stopped at the constraint check ahead of the placer, and trial 2 did
@@ -76,8 +78,13 @@ sign-off in both modes, and :doc:`be_eco` the ECO stage that repaired its hold
 to +11.2 ps at FF. :doc:`signoff_clean` is the build of a clean
 checkout at the pinned 8 threads that passed sign-off, with its ECO round, and
 :doc:`release_1.0` the release run on it, and :doc:`release_reproduction`
-the release commit built again from an empty build folder. :doc:`final_picture`
-records how the routed picture is drawn.
+the release commit built again from an empty build folder.
+:doc:`build_1.1_first` is the first build of the 1.1 clock tree, whose
+layout, after its ECO rounds, is release 1.1 (:doc:`release_1.1`), and
+:doc:`build_1.1_hop_margin` the build with more hold margin at the chain
+hops between clock domains. The 1.1 rows read the ECO stage's figures on
+the extracted wires before its repair, and the release row sign-off's.
+:doc:`final_picture` records how the routed picture is drawn.
 
 The netlist changed between the runs, because the RTL was still being edited,
 so only the last row is one netlist from synthesis to placement. Its RTL is

@@ -277,3 +277,23 @@ the stage's own checks (markers, moved cells, open supplies) have still not
 been seen to fail on a bad input.
 
 
+The stage's checks were later moved into ``flow/eco_checks.tcl`` and each
+was seen to fail on a bad input (``tests/eco/run.sh``).
+
+Route attempts in sessions of their own
+---------------------------------------
+
+On the first 1.1 build the round's route stopped on DRT-1231, and a second
+``detailed_route`` in the same session started from 7,355 markers and
+stalled at 1,652, while the database that the round had written before its
+route routed clean in a new session (:doc:`build_1.1_first`). From
+``657085e`` on, ``flow/be_eco.tcl`` repairs, destroys the touched wires,
+writes the database and its cell and wire lists, and runs
+``flow/be_eco_route.tcl`` in a new OpenROAD session for each attempt; that
+session routes, fills, checks and writes the round's output, and reads the
+timing after extraction. An attempt that stops on DRT-1231 leaves the pin's
+net unrouted in the first session, which writes the database again and
+starts the next attempt, up to four. On both 1.1 builds the first attempt
+stopped on ``u_forward.r0_tag[4]`` ``SI`` in its third pass and the second
+routed clean, in seven passes on the release layout (:doc:`release_1.1`) and
+in nine on :doc:`build_1.1_hop_margin`.

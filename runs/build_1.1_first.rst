@@ -6,8 +6,9 @@ leaf pass, the delay cells behind the gates, hold repair with the HB cells and
 the SRAM hold margin, :doc:`clock_tree_trials`). A fresh clone of ``b6def56``
 with an empty build folder ran ``make final views views-check final-picture
 floorplan-check scan-check layer-check slvt-check xcheck batch-lines`` from
-13:22:23 at 8 threads. It stopped in the ECO stage, so no sign-off was run
-and no views were written, and release 1.1 is not made from it.
+13:22:23 at 8 threads. It stopped in the ECO stage, whose route was then
+changed to run each attempt in a session of its own (below); with that
+stage the build went on to sign-off and is release 1.1.
 
 Stages
 ------
@@ -125,22 +126,46 @@ minutes. The stall therefore comes from the second ``detailed_route`` in the
 same session, not from the layout. This route was a trial outside the
 stage and its result was not carried on.
 
-What was not run
-----------------
+The ECO round in sessions of its own
+-----------------------------------
 
-The shift round, the final files, the views, the project's checks on the
-final layout and sign-off did not run. The clock and power figures above
-are estimates from the filled database before the ECO.
+From ``657085e`` on, the ECO stage routes every attempt in a new OpenROAD
+session (``flow/be_eco_route.tcl``), from the database and the cell and
+wire lists that ``flow/be_eco.tcl`` writes after its repair. The stage was
+run again at 8 threads on this build's kept folder; no earlier stage ran,
+since their inputs were unchanged. Its repair was the same as above (19
+hold cells, 239 nets to route again). The first attempt stopped on the same
+pin in its third pass, and the second, in a new session with ``_01051_``
+unrouted, routed clean::
+
+  ECO func: route attempt 1 in a new session
+  [ERROR DRT-1231] Pin u_forward.r0_tag\[4\]$_DFF_P_/SI does not have access point
+  ECO func: DRT-1231 on u_forward.r0_tag[4]$_DFF_P_/SI, route again with _01051_ unrouted (attempt 2)
+  ECO func: route attempt 2 in a new session
+  [INFO DRT-0199]   Number of violations = 5703.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO func: 240 touched nets routed, 482 other nets whose wires changed
+  ECO func after SS: setup WNS 40.0 ps, TNS 0.0 ps, hold WNS 26.5 ps
+  ECO func after TT: setup WNS 149.2 ps, TNS 0.0 ps, hold WNS 20.6 ps
+  ECO func after FF: setup WNS 207.3 ps, TNS 0.0 ps, hold WNS 13.0 ps
+  ECO func: routed and written in attempt 2
+
+The functional round took 68 minutes (17:39 to 18:47), and the shift round
+found hold at +13.0 ps at FF and copied its input. The final files, views and
+project checks followed in the same folder, and this layout is release 1.1
+(:doc:`release_1.1`).
 
 Next
 ----
 
-- After DRT-1231, route the ECO round again from its saved database in a
-  new OpenROAD session, as the trial above did, rather than a second
-  ``detailed_route`` in the same one.
-- Balance the domains on global-route parasitics, or again after routing.
+- Balance the domains on routed parasitics. The global-route estimate does
+  not serve: on this build it put the domain means at 343.9 to 369.6 ps at
+  SS, with the seed domains among the early ones, where the extracted wires
+  put them among the late ones.
   Against the tree stage's estimate, routing lowered the domain means by 15
   to 41 ps (27 ps on average, over the 14 domains listed in both readings),
   so the balance is lost by up to 26 ps.
 - The chain hops into the seed domains, where the gate's input wire reads
-  10 ps more at FF when extracted.
+  10 ps more at FF when extracted. A build with 15 ps more hold margin at
+  the hops between domains is :doc:`build_1.1_hop_margin`.

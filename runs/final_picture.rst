@@ -1,11 +1,13 @@
 Picture of the routed layout
 ============================
 
-This is the third routed layout (:doc:`signoff_third`, 53,162 cells and 12
-macros in ``build/flow/final/elara_adi.def``), drawn from its final GDS by
-``flow/route_image.py`` with the Makefile's ``LEFS`` and ``--width 900``. The
-drawing took 5.8 s (3.3 s of it reading the GDS, 6.3 s wall with Python's
-start and 444 MB at most) and gives 900 x 563 pixels in 99 KB.
+This is the release 1.1 layout (:doc:`release_1.1`, 53,204 placed cells and
+12 macros in ``build/flow/final/elara_adi.def``), drawn from its final GDS by
+``flow/route_image.py`` with the Makefile's ``LEFS`` and ``--width 900``
+(``make final-picture``), 900 x 563 pixels in 98 KB. The timings below were
+taken on the third routed layout (:doc:`signoff_third`): the drawing took
+5.8 s (3.3 s of it reading the GDS, 6.3 s wall with Python's start and 444 MB
+at most).
 
 .. image:: final.png
    :width: 700
