@@ -148,6 +148,77 @@ file                                            SHA-256                         
 ``build/views/elara_adi.shift.FF.sdc``          030554b7353322cb0722ea63c898f4bc2a6cee8a8f5ee12f3df40652c22c9eca empty-folder cd5c97d
 =============================================== ================================================================ ====================
 
+Release 1.1
+-----------
+
+Release 1.1 is the clock tree and hold repair of ``runs/clock_tree_trials.rst``,
+with a new layout.
+
+============================= =================================================
+item                          value
+============================= =================================================
+version                       1.1
+release commit                ``e7b4904``
+figures, release run          ``runs/release_1.1.rst``
+============================= =================================================
+
+The layout was built in one empty folder: a fresh clone of ``b6def56`` ran
+every stage through the fill at 8 threads, and the ECO stage of
+``657085e``, whose route attempts run in sessions of their own, ran in the
+same folder. The release commit has the flow of ``657085e`` (its later flow
+commit ``efef50e`` is reverted by ``ad73e15``), so over that folder it ran
+no stage again, and both sign-off runs judged that build::
+
+  signoff run signoff/elara_adi.toml -j 6 --record
+  SIGNOFF PASS elara_adi: 30 passed; not applicable: frozen, antenna, levels, record
+  signoff run signoff/elara_adi.toml -j 8 --release
+  SIGNOFF PASS elara_adi: 31 passed; not applicable: frozen, antenna, levels
+
+It changes the following since 1.0.1:
+
+- The clock tree of ``core_clk``: clock gates moved onto their registers,
+  the free registers behind 19 roots of their own, a BUFx12 beside each
+  SRAM as a sink of the same tree, CTS without its latency balancer, leaf
+  buffers sized to their registers, and the domains balanced by measurement
+  with delay cells behind the gates (``flow/be_cts.tcl``,
+  ``doc/plan.rst``). The SRAMs are clocked about 25 ps early on purpose
+  (``doc/constraints.rst``).
+- Hold repair with the HB delay cells, 10 ps more hold margin at the SRAM
+  inputs in the global-route repair, and a second global-route hold round
+  (``flow/be_setup.tcl``, ``flow/be_grt.tcl``).
+- The ECO stage routes each attempt in a new OpenROAD session
+  (``flow/be_eco_route.tcl``).
+- New views: the models and hand-off SDCs carry 1.1's clock
+  (``views/README.rst``); the abstract is 1.0's byte for byte.
+
+Hold-repair cells fell from 3,941 to 2,208, placed cells from 54,582 to
+53,204, the skew from 52.3 to 43.7 ps and the power from 97.01 to 96.30 mW
+(estimate). The goals that this release missed are listed in
+``runs/release_1.1.rst``.
+
+The checksums come from that build.
+
+=============================================== ================================================================ ====================
+file                                            SHA-256                                                          build
+=============================================== ================================================================ ====================
+``build/flow/final/elara_adi.def``              81f27702fe043053248e5604a40af3c1cbbf137c31fe92a0bea8e8e0e92ff0b7 release 1.1 build
+``build/flow/final/elara_adi.v``                1d26d875a5b92c4f0aa92e269f147c59a405ab57de5d5b64d31f8a3181bfa692 release 1.1 build
+``build/flow/final/elara_adi.gds`` (normalised) 186f9bbfa9755adff6fb8f49f4148c12e85f7d40ecf0922d6262c178a002694f release 1.1 build
+``build/views/elara_adi.lef``                   16ebb43adf243df53a0b78c9f366be947b7271cd442a42ba06930a6ceb79d8bb release 1.1 build
+``build/views/elara_adi_SS_early.lib``          3cf025f3e2cc6c18833faed320f52282cfb08db9316c087dad8f53cd72ac8c8e release 1.1 build
+``build/views/elara_adi_SS_late.lib``           d2861b4c39b98a55850d247a98cfd6b55deb8b9ae9fa4e344165f98d45953df7 release 1.1 build
+``build/views/elara_adi_TT_early.lib``          4a3b6a29e1d28b15973dd42bcf74d6006d452e6c3de5f587a6b0e3444e69a8ee release 1.1 build
+``build/views/elara_adi_TT_late.lib``           f67c44d6a914fe3b4109933683bd3500a2d01f3f90881737815906b2919c1b97 release 1.1 build
+``build/views/elara_adi_FF_early.lib``          23234680e6b843e7d0881a12662aebc241d029b741575dbd9ef7e2b0501f6f0a release 1.1 build
+``build/views/elara_adi_FF_late.lib``           215ba45798feeb8251689e430c3e390dc9c3db543538ef2efc33d249fadc1cfc release 1.1 build
+``build/views/elara_adi.func.SS.sdc``           b4127ac0381a38c887e6f92e8cb653d461fdc1ca768d26603c78ac5f3b33a804 release 1.1 build
+``build/views/elara_adi.func.TT.sdc``           6fb0df61a6117f51d91e019a7c29af983cf4efc3d544009781fa05150fcadf50 release 1.1 build
+``build/views/elara_adi.func.FF.sdc``           2483b08be4c6109daa20f9d4190e26ec9572d72de8e0b509eb91c36157697344 release 1.1 build
+``build/views/elara_adi.shift.SS.sdc``          2dbc625252c29ba1c67742b0a7b2ffc8e889ed5033337ac3b6df42ba39193fff release 1.1 build
+``build/views/elara_adi.shift.TT.sdc``          e238da68cbf8fd644be26e98e14fd8864c24c52aa0a80ac0ed2acabe59d0a5e2 release 1.1 build
+``build/views/elara_adi.shift.FF.sdc``          3cf6e22ea333b0ef3c512809718e004c1a3282e1f56cfd05056148fb4080aea2 release 1.1 build
+=============================================== ================================================================ ====================
+
 Rebuilding a release
 --------------------
 
@@ -156,7 +227,7 @@ tools listed in the README::
 
   git clone <repository> elara-adi
   cd elara-adi
-  git checkout d2e55df
+  git checkout <release commit>
   make signoff SIGNOFF_FLAGS=--release
 
 ``build/`` must not exist or must be empty (it may be a link to an empty

@@ -67,8 +67,15 @@ same pin as on the first build), and then read::
   ECO func after FF: setup WNS 211.0 ps, TNS 0.0 ps, hold WNS 11.3 ps
 
 so the routed repair left hold under the trigger again. The shift round read
-the same 11.3 ps at FF and repaired too (1 cell new, 144 nets to route
-again). <SHIFT>
+the same 11.3 ps at FF and repaired too (1 cell new, 144 nets routed again
+in one attempt of five passes, 40 minutes), and after its route read
+11.3 ps at FF again::
+
+  ECO shift after FF: setup WNS 1065.9 ps, TNS 0.0 ps, hold WNS 11.3 ps
+
+That is above sign-off's 10 ps, but the rounds' own 12 ps is not reached,
+since a route moves what each repair gains. The build was stopped after
+this round, before its final files.
 
 This build was not carried on to sign-off or release: release 1.1 is the
 first build's layout, whose ECO rounds were complete

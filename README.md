@@ -9,47 +9,42 @@ about 50,000 placed cells, four line-buffer and eight corner-turn SRAM macros.
 
 ![routed layout](runs/final.png)
 
-*Routed layout of the clean build (run [signoff_clean](runs/signoff_clean.rst)),
+*Routed layout of release 1.1 (run [release_1.1](runs/release_1.1.rst)),
 drawn from its GDS by `flow/route_image.py`: signal routing on M3 to M7 in
 blue, macros green, M6 straps purple, M7 straps red.*
 
 **Status: signed off.** The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-A clean checkout built with the committed flow at 8 threads, through the ECO
-round that repaired its last setup and hold, passed a whole sign-off run in
-both modes at SS, TT and FF (`SIGNOFF PASS`, nothing pending), recorded from
-commit 42ae050 ([runs/signoff_clean.rst](runs/signoff_clean.rst)). **Release
-1.0** is that layout: `signoff run --release` passed on it (31 passed,
-nothing pending, [runs/release_1.0.rst](runs/release_1.0.rst)), and its
-release commit is d2e55df ([doc/releases.rst](doc/releases.rst) lists every
-release with its commits and checksums). A fresh clone of d2e55df with an
-empty build folder
-rebuilt the same layout (DEF and netlist equal byte for byte, the views
-equal to the committed ones) and passed `make signoff
-SIGNOFF_FLAGS=--release` in 3 hours 34 minutes with the same figures
-([runs/release_reproduction.rst](runs/release_reproduction.rst)).
-**Release 1.0.1** (commit cd5c97d) keeps that layout and replaces the timing
-models with a late and an early model a corner, fitted to the block's own
-timing, so that a top reading them with the hand-off SDC is never more than
-0.004 ps off any port figure. A fresh clone of cd5c97d with an empty build
-folder passed `make signoff SIGNOFF_FLAGS=--release` in 3 hours 29 minutes
-with the same DEF and netlist as 1.0, byte for byte
-([runs/release_1.0.1.rst](runs/release_1.0.1.rst)). Power, IR drop and every
-SRAM path rest on the macros' abstract, typical-only models, so those
-figures are estimates.
+**Release 1.1** is the current release: the clock tree and hold repair of
+[runs/clock_tree_trials.rst](runs/clock_tree_trials.rst), built from an empty
+folder at 8 threads and closed through the ECO round, with `SIGNOFF PASS`
+in both modes at SS, TT and FF and nothing pending, recorded and then
+passed with `signoff run --release` on the same build
+([runs/release_1.1.rst](runs/release_1.1.rst); [doc/releases.rst](doc/releases.rst)
+gives its commit and checksums). Against 1.0 it needs 2,208 hold-repair
+cells in place of 3,941, has 1,378 fewer placed cells, reads setup +40.0 ps
+at SS in place of +33.9 ps and a `core_clk` skew of 43.7 ps in place of
+52.3 ps. Its clock arrives 3.5 to 7.9 ps earlier at the hand-off SDCs'
+reference registers, so a top balanced to 1.0 balances again to 1.1's
+figures ([views/README.rst](views/README.rst)).
 
-The flow after cd5c97d is the clock tree work of release 1.1 and is not
-signed off. Its trials are in
-[runs/clock_tree_trials.rst](runs/clock_tree_trials.rst), and its first
-full build from an empty folder ([runs/build_1.1_first.rst](runs/build_1.1_first.rst))
-was routed clean but stopped in the ECO round's incremental route (1,652
-router markers after a DRT-1231 retry), so it has no sign-off. On its
-extracted wires it needed 2,189 hold cells against 1.0's 3,921, read setup
-+41.0 ps at SS against 11.2 ps, and missed the ECO round's hold trigger at
-FF (+2.6 ps, 11 chain hops under 12 ps). A release is rebuilt from its own commit, as
-[doc/releases.rst](doc/releases.rst) describes: release 1.0 from a fresh
-clone of d2e55df with an empty build folder by `make signoff
-SIGNOFF_FLAGS=--release`, as [runs/release_reproduction.rst](runs/release_reproduction.rst)
-records.
+Four goals of release 1.1 beyond the specification are listed with their
+best figures in [runs/release_1.1.rst](runs/release_1.1.rst). One is met:
+hold-repair cells at most 2,600 (2,208). Three are missed: the main flow
+still needs the ECO round (best 11.2 ps of hold at FF against the 12 ps
+trigger, on the build of [runs/build_1.1_hop_margin.rst](runs/build_1.1_hop_margin.rst);
+the released layout read 2.6 ps), the skew is 43.7 ps against 35 ps, and
+the power is 96.30 mW against 96.1 mW (3.9% less outside the macros, not 5%).
+
+Earlier releases: **1.0** (commit d2e55df, [runs/release_1.0.rst](runs/release_1.0.rst))
+and **1.0.1** (commit cd5c97d, the 1.0 layout with late and early timing
+models, [runs/release_1.0.1.rst](runs/release_1.0.1.rst)). A release is
+rebuilt from its own commit in an empty build folder by `make signoff
+SIGNOFF_FLAGS=--release`, as [doc/releases.rst](doc/releases.rst) describes:
+release 1.0 from a fresh clone of d2e55df, which
+[runs/release_reproduction.rst](runs/release_reproduction.rst) records
+(DEF and netlist equal byte for byte, 3 hours 34 minutes). Power, IR drop
+and every SRAM path rest on the macros' abstract, typical-only models, so
+those figures are estimates.
 
 ## Targets and results
 
@@ -59,48 +54,54 @@ typical-only models and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS with OCV | setup +33.9 ps at SS, +148.9 at TT, +209.1 at FF | [signoff_clean](runs/signoff_clean.rst) |
-| hold inside the block | at least +10 ps at every corner, both modes | +23.6 / +22.2 / +12.4 ps at SS / TT / FF | signoff_clean |
-| setup margin at SS | at least +20 ps | +33.9 ps | signoff_clean |
-| setup / hold uncertainty | 35 / 8 ps | in the SDC, `sdc` passes | signoff_clean |
-| port budgets | ingress 560 ps, router 810 ps, APB 4 ns | in the SDC, `sdc` passes; port registers within 21.1 ps of the mean | signoff_clean |
-| throughput | 1 point per cycle | 1.0000 (bench `workload`), and at B = 8 and 16 (`scripts/batch_lines.py`) | signoff_clean |
-| placed cells | about 50,000 | 54,582 placed instances, 7,551.6 um2 of cells, utilization 53.1% | signoff_clean |
-| outline | about 1.6:1 | die 203.850 x 127.440 um (25,979 um2), 1.600 | signoff_clean |
-| SLVT share | at most 32% | 17.3% (`scripts/slvt_share.py`) | signoff_clean |
-| grid on M6 / M7 tracks | at most 30% | 10.8% / 10.0% (`scripts/check_layers.py`) | signoff_clean |
-| nothing above M7 | no shape, pin or via | none in the GDS and DEF | signoff_clean |
-| static IR drop | at most 3% per rail | 0.92% (6.41 mV), estimate | signoff_clean |
-| power | (reported) | 97.01 mW at TT on the workload, 78.67 mW of it in the macros, estimate | signoff_clean |
-| DRC, LVS, routing | clean | pass | signoff_clean |
-| clock slew | at most 60 ps at TT | 46.4 ps | signoff_clean |
-| scan | 16 chains, shift through every chain | 7,273 flops shifted on the final netlist (`scripts/scan_shift.py`) | signoff_clean |
-| hand-off views | GDS, LEF, Liberty, SDC | each passes its own check (`make views-check`); a top reading the late and early models reads every port figure within 0.004 ps; the committed ones equal the built ones (`rebuilt`) | [release_1.0.1](runs/release_1.0.1.rst) |
-| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed | signoff_clean |
-| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | signoff_clean |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved equal ([doc/verification.rst](doc/verification.rst)) | signoff_clean |
+| core clock | 800 MHz (1.25 ns) at SS with OCV | setup +40.0 ps at SS, +145.8 at TT, +204.2 at FF | [release_1.1](runs/release_1.1.rst) |
+| hold inside the block | at least +10 ps at every corner, both modes | +26.5 / +20.6 / +13.0 ps at SS / TT / FF | release_1.1 |
+| setup margin at SS | at least +20 ps | +40.0 ps | release_1.1 |
+| setup / hold uncertainty | 35 / 8 ps | in the SDC, `sdc` passes | release_1.1 |
+| port budgets | ingress 560 ps, router 810 ps, APB 4 ns | in the SDC, `sdc` passes; port registers within 20.8 ps of the mean | release_1.1 |
+| throughput | 1 point per cycle | 1.0000 (bench `workload`), and at B = 8 and 16 (`scripts/batch_lines.py`) | release_1.1 |
+| placed cells | about 50,000 | 53,204 placed instances, 7,417.6 um2 of cells, utilization 52.5% | release_1.1 |
+| outline | about 1.6:1 | die 203.850 x 127.440 um (25,979 um2), 1.600 | release_1.1 |
+| SLVT share | at most 32% | 17.6% (`scripts/slvt_share.py`) | release_1.1 |
+| grid on M6 / M7 tracks | at most 30% | 10.8% / 10.0% (`scripts/check_layers.py`) | release_1.1 |
+| nothing above M7 | no shape, pin or via | none in the GDS and DEF | release_1.1 |
+| static IR drop | at most 3% per rail | 0.92% (6.41 mV), estimate | release_1.1 |
+| power | (reported) | 96.30 mW at TT on the workload, 78.67 mW of it in the macros, estimate | release_1.1 |
+| DRC, LVS, routing | clean | pass | release_1.1 |
+| clock slew | at most 60 ps at TT | 46.7 ps | release_1.1 |
+| clock skew, latency | (1.1 goal: skew at most 35 ps) | 43.7 ps skew, 312.6 ps mean latency at SS | release_1.1 |
+| hold-repair cells | (1.1 goal: at most 2,600) | 2,208 (`scripts/hold_cells.py`) | release_1.1 |
+| scan | 16 chains, shift through every chain | 7,273 flops shifted on the final netlist (`scripts/scan_shift.py`) | release_1.1 |
+| hand-off views | GDS, LEF, Liberty, SDC | each passes its own check (`make views-check`); a top reading the late and early models reads every port figure within 0.003 ps; the committed ones equal the built ones (`rebuilt`) | release_1.1 |
+| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 passed with `--release` | release_1.1 |
+| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | release_1.1 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved equal ([doc/verification.rst](doc/verification.rst)) | release_1.1 |
 
 ## What is closed and what is open
 
-Closed: the clean build's sign-off at the pinned thread counts; stages
-rebuilt by content; at least 10 ps of hold inside the block at every
-corner; the ECO stage in the chain; the hand-off views, each with its own
-check; the ECO stage's own checks, each seen to fail on a bad input
+Closed: release 1.1's sign-off and release run at the pinned thread
+counts; stages rebuilt by content; at least 10 ps of hold inside the block
+at every corner; the ECO stage in the chain, each route attempt in an
+OpenROAD session of its own; the hand-off views, each with its own check;
+the ECO stage's own checks, each seen to fail on a bad input
 (`tests/eco/run.sh`); the componentwise accuracy check; equivalence proofs
 for the four mutant survivors, the forward stage gate reset at every stage
 of the pipe (`make equiv`).
 
 Open:
 
-- The ECO stage's incremental route is not quick: it runs the router's
-  whole-die passes (32.6 minutes on 8 threads for 253 nets on the clean
-  build). DRT-1231 at SE pins of untouched flops stopped three earlier
-  routes, and its cause is not understood. On the first 1.1 build it
-  stopped at an SI pin, and the round's second route in the same session
-  stalled with 1,652 markers, while the same database routed clean in a new
-  session ([runs/build_1.1_first.rst](runs/build_1.1_first.rst)).
-- Release 1.1 (the clock tree, hold cells, skew and power goals) is not
-  done: the 1.1 flow has not been signed off.
+- The main flow does not clear the ECO stage's triggers: global-route
+  estimates of hold at the SRAM inputs and at the chain hops between clock
+  domains are 16 to 27 ps optimistic against the extracted wires, and the
+  cause is not known ([runs/build_1.1_hop_margin.rst](runs/build_1.1_hop_margin.rst)).
+  Every 1.1 build so far needed the functional ECO round.
+- The ECO stage's incremental route is slow: the router's whole-die passes
+  take 8 minutes each at 8 threads, and on both 1.1 builds the first attempt
+  stopped on DRT-1231 at `u_forward.r0_tag[4]` `SI`, a pin that kept its
+  wire, so the round took 68 to 74 minutes. Its cause is not understood.
+- The `core_clk` skew (43.7 ps) misses the 35 ps goal: the tree is balanced
+  on placement estimates, and routing moved the domain means by 15 to
+  41 ps unevenly. The power (96.30 mW) misses the 96.1 mW goal by 0.2 mW.
 - The timing models are fitted at the hand-off SDC's drive and load; away
   from them they follow the raw model's load tables and their check values
   do not move with the input slew (`views/README.rst`).
