@@ -59,7 +59,7 @@ global route                     13.3 min  495 hold cells, then 5 more in the
                                            second round
 detailed route                   53.3 min  0 violations, 351,529 um of wire
 fill                             0.2 min
-ECO, functional round            68 min    19 hold cells, 239 nets routed again, in
+ECO, functional round            68 min    19 hold cells, 240 nets routed again, in
                                            the second attempt
 ECO, shift round                 4.1 min   input copied
 final files, GDS, reports        7.1 min
@@ -146,8 +146,8 @@ under "serving" in every class that it serves.
   register to register    728       0      975       2557   53.0712
   total                  3941     346                5913  287.2989
 
-1.1 (2,208 cells: 2,188 ``HB4xp67_ASAP7_75t_R`` and 20 ``BUFx2_ASAP7_75t_R``
-from the ECO round, 224.8 um2)::
+1.1 (2,208 cells: 2,188 ``HB4xp67_ASAP7_75t_R`` and 20 ``BUFx2_ASAP7_75t_R``,
+224.8 um2; the ECO round inserted 19 of them)::
 
   class                 cells  shared  serving  endpoints  area um2
   SRAM inputs             118      27      118        757   12.0139
@@ -156,10 +156,11 @@ from the ECO round, 224.8 um2)::
   register to register    526       0      614        989   53.5961
   total                  2208     104                3388  224.7653
 
-The early SRAM clock took most of the SRAM cells (733 to 118), the HB cells
-made one cell serve where BUFx2 needed several, and the scan paths keep the
-largest share: a chain hop has no logic, so every hop whose clocks are not
-within its hold time needs a cell.
+The SRAM inputs take 118 cells where 1.0 took 733, with the SRAMs clocked
+early on purpose, and 1.1 repairs with the HB delay cells where 1.0 used
+BUFx2. The scan paths keep the largest share: a chain hop has no logic
+between its flops, so a hop whose two clock arrivals leave less than its
+hold requirement needs a cell.
 
 Goals of the release
 --------------------
@@ -167,11 +168,12 @@ Goals of the release
 ================================ ============ ============================== =====================================
 goal                             limit        best figure                    what limits it
 ================================ ============ ============================== =====================================
-main flow clear of the ECO       hold 12 ps   11.2 ps at FF                  global-route estimates of hold at the
-stage's triggers                 at FF        (:doc:`build_1.1_hop_margin`); SRAM inputs and the chain hops between
-                                              2.6 ps in this build           domains are 16 to 27 ps optimistic
-                                                                             against the extracted wires, cause
-                                                                             not known; missed on three builds
+main flow clear of the ECO       hold 12 ps   11.2 ps at FF                  hold at the SRAM inputs and at the
+stage's triggers                 at FF        (:doc:`build_1.1_hop_margin`); chain hops between domains loses up
+                                              2.6 ps in this build           to 27.0 and 18.9 ps from the
+                                                                             global-route estimate to the
+                                                                             extracted wires, cause not known;
+                                                                             missed on three builds
 hold-repair cells                2,600        2,208                          met
 ``core_clk`` skew at SS          35 ps        43.7 ps                        the tree is balanced on placement
                                                                              estimates, and routing moves the

@@ -90,9 +90,9 @@ of the pipe (`make equiv`).
 
 Open:
 
-- The main flow does not clear the ECO stage's triggers: global-route
-  estimates of hold at the SRAM inputs and at the chain hops between clock
-  domains are 16 to 27 ps optimistic against the extracted wires, and the
+- The main flow does not clear the ECO stage's triggers: hold at the SRAM
+  inputs and at the chain hops between clock domains loses up to 27.0 and
+  18.9 ps from the global-route estimate to the extracted wires, and the
   cause is not known ([runs/build_1.1_hop_margin.rst](runs/build_1.1_hop_margin.rst)).
   Every 1.1 build so far needed the functional ECO round.
 - The ECO stage's incremental route is slow: the router's whole-die passes
