@@ -16,8 +16,8 @@ blue, macros green, M6 straps purple, M7 straps red.*
 **Status: signed off.** The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 **Release 1.1** is the current release: the clock tree and hold repair of
 [runs/clock_tree_trials.rst](runs/clock_tree_trials.rst), built in one empty
-build folder at 8 threads (its ECO stage from a later commit than the stages
-before it, which it does not feed) and closed through the ECO round, with `SIGNOFF PASS`
+build folder at 8 threads (its ECO stage run from a later commit that
+changed only that stage) and closed through the ECO round, with `SIGNOFF PASS`
 in both modes at SS, TT and FF and nothing pending, recorded and then
 passed with `signoff run --release` on the same build
 ([runs/release_1.1.rst](runs/release_1.1.rst); [doc/releases.rst](doc/releases.rst)
