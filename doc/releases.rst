@@ -166,7 +166,7 @@ The layout was built in one empty folder: a fresh clone of ``b6def56`` ran
 every stage through the fill at 8 threads, and the ECO stage of
 ``657085e``, whose route attempts run in sessions of their own, ran in the
 same folder. The release commit has the flow of ``657085e`` (its later flow
-commit ``efef50e`` is reverted by ``ad73e15``), so over that folder it ran
+commit ``efef50e`` is reverted by ``ddb9a7f``), so over that folder it ran
 no stage again, and both sign-off runs judged that build::
 
   signoff run signoff/elara_adi.toml -j 6 --record

@@ -22,7 +22,7 @@ batch-lines hold-cells`` then ran the rest.
 
 The flow of the release commit is that of ``657085e``. The commits between
 them add and revert the chain-hop margin of :doc:`build_1.1_hop_margin`
-(``efef50e``, ``ad73e15``), commit the views built here and change
+(``efef50e``, ``ddb9a7f``), commit the views built here and change
 documents and records. Over the same folder the release commit ran no stage
 again: ``make final views views-check final-picture floorplan-check
 scan-check layer-check slvt-check xcheck batch-lines`` ran only the
