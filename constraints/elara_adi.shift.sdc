@@ -101,7 +101,7 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clo
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Asynchronous resets
-# rst_n and presetn end on elara_reset_sync, which takes them on its own clock.
+# rst_n ends on an elara_reset_sync on clk, and presetn on one on each clock.
 # One core period bounds the wire to the synchronizer.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The resets have no clock outside the block, so there is no hold to meet.

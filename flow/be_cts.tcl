@@ -109,24 +109,30 @@ report_net -digits 1 scan_en
 # Reset synchronizers' first stages beside their second stages
 # The placer pulls a first stage to its reset pin on the south edge, and the
 # core one sat about 55 um from the rest of its clock leaf, where its clock
-# slew at TT came out at 61.7 ps against 60 allowed. A first stage is the one
-# flop that a reset port reaches, and its only load is the second stage. The
-# reset ports carry budgets that ignore clock latency, so each first stage
-# moves onto its second stage before the tree is built.
+# slew at TT came out at 61.7 ps against 60 allowed. A first stage is a flop
+# that a reset port reaches (presetn reaches one on each clock), and its only
+# load is the second stage. The reset ports carry budgets that ignore clock
+# latency, so each first stage moves onto its second stage before the tree is
+# built.
 foreach port {rst_n presetn} {
   set first_stages [get_cells -of_objects [get_pins -filter "lib_pin_name == D" [get_fanout -from [get_ports $port] -endpoints_only]]]
-  if {[llength $first_stages] != 1} {
-    error "$port reaches [llength $first_stages] flops, expected one synchronizer first stage"
+  if {[llength $first_stages] == 0} {
+    error "$port reaches no flop, expected synchronizer first stages"
   }
-  set output [get_pins -of_objects $first_stages -filter "direction == output"]
-  set second_stages [get_cells -of_objects [get_pins -filter "lib_pin_name == D" [get_fanout -from $output -endpoints_only]]]
-  if {[llength $second_stages] != 1} {
-    error "[get_full_name $first_stages] reaches [llength $second_stages] flops, expected one second stage"
+  foreach first_stage $first_stages {
+    set first_inst [$block findInst [get_full_name $first_stage]]
+    if {![synchronizer_first_stage $first_inst]} {
+      error "$port reaches [get_full_name $first_stage], which is not a synchronizer first stage"
+    }
+    set output [get_pins -of_objects $first_stage -filter "direction == output"]
+    set second_stages [get_cells -of_objects [get_pins -filter "lib_pin_name == D" [get_fanout -from $output -endpoints_only]]]
+    if {[llength $second_stages] != 1} {
+      error "[get_full_name $first_stage] reaches [llength $second_stages] flops, expected one second stage"
+    }
+    set second_inst [$block findInst [get_full_name $second_stages]]
+    $first_inst setLocation {*}[$second_inst getLocation]
+    puts "$port: [$first_inst getName] moved onto [$second_inst getName]"
   }
-  set first_stage [$block findInst [get_full_name $first_stages]]
-  set second_stage [$block findInst [get_full_name $second_stages]]
-  $first_stage setLocation {*}[$second_stage getLocation]
-  puts "$port: [$first_stage getName] moved onto [$second_stage getName]"
 }
 
 # Free registers behind roots of their own

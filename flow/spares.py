@@ -1,5 +1,6 @@
 # Spare groups in the base layers, placed where the registers are after global placement
 import os
+import re
 import sys
 from pathlib import Path
 
@@ -187,29 +188,32 @@ if not registers:
 register_xy = numpy.array([(x, y) for unit, apb, x, y in registers])
 
 # Synchronizer first stages where the tree stage puts them
-# The tree stage moves the first stage of each reset synchronizer (the one
-# flop that the reset port reaches) onto its second stage. The core one moves
-# about 66 um, so the cover counts every first stage at its second stage.
+# The tree stage moves the first stage of each reset synchronizer (a flop
+# that a reset port reaches) onto its second stage. The core one moves about
+# 66 um, so the cover counts every first stage at its second stage.
 for port in ("rst_n", "presetn"):
     bterm = block.findBTerm(port)
     if bterm is None or bterm.getNet() is None:
         fail(f"no net on port {port}")
     first_stages = data_loads(bterm.getNet())
-    if len(first_stages) != 1:
-        fail(f"{port} reaches {len(first_stages)} flops, expected one synchronizer first stage")
-    first_stage = block.findInst(first_stages.pop())
-    second_stages = set()
-    for iterm in first_stage.getITerms():
-        if iterm.isOutputSignal() and iterm.getNet() is not None:
-            second_stages |= data_loads(iterm.getNet())
-    if len(second_stages) != 1:
-        fail(f"{first_stage.getName()} reaches {len(second_stages)} flops, expected one second stage")
-    second_stage = block.findInst(second_stages.pop())
-    first = register_index[first_stage.getName()]
-    target = register_xy[register_index[second_stage.getName()]]
-    distance = numpy.abs(register_xy[first] - target).sum()
-    register_xy[first] = target
-    print(f"{port}: {first_stage.getName()} counted at {second_stage.getName()}, {distance:.1f} um from its place")
+    if not first_stages:
+        fail(f"{port} reaches no flop, expected synchronizer first stages")
+    for first_name in sorted(first_stages):
+        if not re.search(r"sync[^.]*\.stage1", first_name):
+            fail(f"{port} reaches {first_name}, which is not a synchronizer first stage")
+        first_stage = block.findInst(first_name)
+        second_stages = set()
+        for iterm in first_stage.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                second_stages |= data_loads(iterm.getNet())
+        if len(second_stages) != 1:
+            fail(f"{first_stage.getName()} reaches {len(second_stages)} flops, expected one second stage")
+        second_stage = block.findInst(second_stages.pop())
+        first = register_index[first_stage.getName()]
+        target = register_xy[register_index[second_stage.getName()]]
+        distance = numpy.abs(register_xy[first] - target).sum()
+        register_xy[first] = target
+        print(f"{port}: {first_stage.getName()} counted at {second_stage.getName()}, {distance:.1f} um from its place")
 register_apb = numpy.array([apb for unit, apb, x, y in registers])
 units = sorted({unit for unit, apb, x, y in registers})
 print(f"registers: {len(registers)} in {len(units)} units, {int(register_apb.sum())} on apb_clk")

@@ -43,6 +43,7 @@ module elara_adi #(
 
   logic                  rst;
   logic                  prst;
+  logic                  apb_reset_core;
 
   logic [5:0]            cfg_line_len;
   logic                  cfg_transpose;
@@ -129,6 +130,15 @@ module elara_adi #(
     .clk        (pclk),
     .reset_n_in (presetn),
     .reset_out  (prst)
+  );
+
+  // The APB reset clears ENABLE only once it has reached pclk, up to three
+  // pclk edges after presetn falls. This copy on clk keeps the core from
+  // starting on the old ENABLE and SETUP in that time.
+  elara_reset_sync u_apb_reset_core_sync (
+    .clk        (clk),
+    .reset_n_in (presetn),
+    .reset_out  (apb_reset_core)
   );
 
   // Datapath
@@ -282,6 +292,7 @@ module elara_adi #(
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
+    .apb_reset        (apb_reset_core),
     .ctrl_enable      (ctrl_enable),
     .flush_req        (flush_req),
     .setup_line_len   (setup_line_len),

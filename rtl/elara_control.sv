@@ -1,12 +1,15 @@
 // Core control: run state, configuration capture, flush sequencing and counters.
 // The core leaves the halted state on its synchronized ENABLE and takes SETUP in
 // that cycle. It returns to halted once ENABLE is low and no batch is held
-// upstream of the corner turn. Counters and error flags reach the APB side
-// through a toggle handshake that copies them into hold registers.
+// upstream of the corner turn. An APB reset in progress reads as ENABLE low.
+// Admission stays closed from a flush request until the request has fallen.
+// Counters and error flags reach the APB side through a toggle handshake that
+// copies them into hold registers.
 module elara_control (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        apb_reset,
 
   input  logic        ctrl_enable,
   input  logic        flush_req,
@@ -42,6 +45,7 @@ module elara_control (
 );
 
   logic        enable_sync;
+  logic        enable_seen;
   logic        flush_sync;
   logic        snap_sync;
   logic        running;
@@ -65,6 +69,9 @@ module elara_control (
     .sync_out ({enable_sync, flush_sync, snap_sync})
   );
 
+  // ENABLE and SETUP are about to be cleared while the APB reset runs, so the
+  // core takes ENABLE as low from two clk edges after presetn falls.
+  assign enable_seen   = enable_sync & ~apb_reset;
   assign upstream_idle = ingress_idle & ~forward_busy & ~backsub_busy;
   assign flush_pending = flush_sync & ~flush_ack;
 
@@ -76,17 +83,20 @@ module elara_control (
       cfg_line_len  <= 6'd32;
       cfg_transpose <= 1'b1;
     end else if (!running) begin
-      if (enable_sync) begin
+      if (enable_seen) begin
         running       <= 1'b1;
         cfg_line_len  <= setup_line_len;
         cfg_transpose <= setup_transpose;
       end
-    end else if (!enable_sync && upstream_idle) begin
+    end else if (!enable_seen && upstream_idle) begin
       running <= 1'b0;
     end
   end
 
   // Admission, flush and stopped
+  // Admission reopens only when the request falls, not at the acknowledge, so
+  // that a FLUSH written on the APB side before it saw the acknowledge finds
+  // an empty tile and may be merged.
   always_ff @(posedge clk) begin
     if (rst) begin
       admit_open   <= 1'b0;
@@ -94,9 +104,9 @@ module elara_control (
       ct_flush     <= 1'b0;
       core_stopped <= 1'b0;
     end else begin
-      admit_open   <= running & enable_sync & ~flush_pending;
+      admit_open   <= running & enable_seen & ~flush_sync;
       ct_flush     <= flush_pending & upstream_idle;
-      core_stopped <= ~running & ct_empty & ~out_valid & ~enable_sync;
+      core_stopped <= ~running & ct_empty & ~out_valid & ~enable_seen;
       if (flush_pending && upstream_idle) begin
         flush_ack <= 1'b1;
       end else if (!flush_sync) begin

@@ -162,19 +162,34 @@ module elara_csr #(
     end
   end
 
-  // Flush handshake, four-phase. A request while one is raised, or while the
-  // acknowledge of the last one is still up, is merged into it.
+  // Flush handshake, four-phase
+  // A request written while flush_req is up is merged into it: the core keeps
+  // admission closed until it sees flush_req fall, so no batch can begin
+  // between the flush and that write. A request written while the acknowledge
+  // is still returning waits in flush_queued, because raising flush_req before
+  // the acknowledge has fallen would be taken for the old flush.
+  logic flush_write;
+  logic flush_queued;
   logic flush_busy;
 
-  assign flush_busy = flush_req | flush_ack_sync;
+  assign flush_write = ctrl_write & apb_pwdata[1];
+  assign flush_busy  = flush_req | flush_queued;
 
   always_ff @(posedge pclk) begin
     if (prst) begin
-      flush_req <= 1'b0;
+      flush_req    <= 1'b0;
+      flush_queued <= 1'b0;
+    end else if (flush_req) begin
+      if (flush_ack_sync) begin
+        flush_req <= 1'b0;
+      end
     end else if (flush_ack_sync) begin
-      flush_req <= 1'b0;
-    end else if (ctrl_write & apb_pwdata[1]) begin
-      flush_req <= 1'b1;
+      if (flush_write) begin
+        flush_queued <= 1'b1;
+      end
+    end else if (flush_write | flush_queued) begin
+      flush_req    <= 1'b1;
+      flush_queued <= 1'b0;
     end
   end
 

@@ -43,6 +43,7 @@ MACRO_HALO_UM = 2.16
 # The tree stage moves the first stage of each reset synchronizer onto its
 # second stage, so the rule is judged there.
 RESET_PORTS = ("rst_n", "presetn")
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"sync[^.]*\.stage1")
 
 # Radius that meets the rule (None if none does), the nearest group's farthest
 # cell, and the counts within the radius of a register that misses
@@ -315,26 +316,29 @@ def reset_stand_ins(block, registers, faults):
             faults.add(f"no net on port {port}, so its synchronizer is not found")
             continue
         first_stages = data_loads(bterm.getNet())
-        if len(first_stages) != 1:
-            faults.add(f"{port} reaches {len(first_stages)} flops, expected one synchronizer first stage")
+        if not first_stages:
+            faults.add(f"{port} reaches no flop, expected synchronizer first stages")
             continue
-        first = first_stages[0]
-        second_stages = list({load.getName(): load for iterm in first.getITerms()
-                              if iterm.isOutputSignal() and iterm.getNet()
-                              for load in data_loads(iterm.getNet())}.values())
-        if len(second_stages) != 1:
-            faults.add(f"{first.getName()} reaches {len(second_stages)} flops, expected one second stage")
-            continue
-        second = second_stages[0]
-        if first.getName() not in places or second.getName() not in places:
-            faults.add(f"synchronizer of {port}: {first.getName()} or {second.getName()} is not a judged register")
-            continue
-        index = places[first.getName()]
-        inst, clock, (x, y) = registers[index]
-        to_x, to_y = centre(second)
-        registers[index] = (inst, clock, (to_x, to_y))
-        distance = (abs(to_x - x) + abs(to_y - y)) / 2.0 / block.getDbUnitsPerMicron()
-        print(f"{port}: {first.getName()} judged at {second.getName()}, {distance:.2f} um from its place")
+        for first in first_stages:
+            if not SYNCHRONIZER_FIRST_STAGE.search(first.getName()):
+                faults.add(f"{port} reaches {first.getName()}, which is not a synchronizer first stage")
+                continue
+            second_stages = list({load.getName(): load for iterm in first.getITerms()
+                                  if iterm.isOutputSignal() and iterm.getNet()
+                                  for load in data_loads(iterm.getNet())}.values())
+            if len(second_stages) != 1:
+                faults.add(f"{first.getName()} reaches {len(second_stages)} flops, expected one second stage")
+                continue
+            second = second_stages[0]
+            if first.getName() not in places or second.getName() not in places:
+                faults.add(f"synchronizer of {port}: {first.getName()} or {second.getName()} is not a judged register")
+                continue
+            index = places[first.getName()]
+            inst, clock, (x, y) = registers[index]
+            to_x, to_y = centre(second)
+            registers[index] = (inst, clock, (to_x, to_y))
+            distance = (abs(to_x - x) + abs(to_y - y)) / 2.0 / block.getDbUnitsPerMicron()
+            print(f"{port}: {first.getName()} judged at {second.getName()}, {distance:.2f} um from its place")
 
 
 def judge_registers(registers, groups, dbu):

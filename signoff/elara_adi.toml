@@ -104,7 +104,7 @@ reason = "SETUP is sampled only when the core leaves the halted state on its syn
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset enters only the two-flop elara_reset_sync of its own clock"
+reason = "each reset enters only two-flop elara_reset_sync instances: rst_n one on core_clk, presetn one on each clock"
 
 [power]
 mode = "func"

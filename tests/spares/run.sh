@@ -94,7 +94,8 @@ check spare_off_row 'spare_g03_tie_0 at \([0-9.]+, [0-9.]+\) is on no row' "$wor
 check spare_flipped 'spare_g01_nor2_0 is MX, row ROW_76_east is R0' "$work/spare_flipped.odb"
 check spares_overlap 'spare_g01_inv_1 overlaps spare_g01_inv_0' "$work/spares_overlap.odb"
 check second_stage_away 'register u_sync\.stage1 \(clk\) misses the rule' "$work/second_stage_away.odb"
-check reset_two_flops 'rst_n reaches 2 flops, expected one synchronizer first stage' "$work/reset_two_flops.odb"
+check reset_two_flops 'rst_n reaches u_left\.state_q\\\[2\\\], which is not a synchronizer first stage' \
+  "$work/reset_two_flops.odb"
 
 # Against the spare stage's own output
 # Group 3 reaches only registers that group 2 reaches too, so the rule alone

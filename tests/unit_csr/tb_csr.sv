@@ -378,8 +378,8 @@ module tb_csr;
     tile_busy = 2'b00;
     wait_pclk(4);
 
-    // Flush: four-phase, merged while raised and while the acknowledge is
-    // still up, FLUSH reads back 0
+    // Flush: four-phase, merged while raised, queued while the acknowledge
+    // is still up, FLUSH reads back 0
     flushes_before = flushes_done;
     flush_stall    = 1'b1;
     flush_ack_keep = 1'b1;
@@ -397,19 +397,24 @@ module tb_csr;
       $display("ERROR: flush_req still high after the acknowledge");
       errors++;
     end
-    read_expect(STATUS, 32'h0000_0005, 1'b0);
-    write_expect(CTRL, 32'd2, 1'b0);
-    flush_ack_keep = 1'b0;
-    wait_pclk(8);
     read_expect(STATUS, 32'h0000_0001, 1'b0);
-    if (flushes_done - flushes_before != 1 || flush_req !== 1'b0) begin
-      $display("ERROR: %0d flushes for three merged requests", flushes_done - flushes_before);
+    write_expect(CTRL, 32'd2, 1'b0);
+    read_expect(STATUS, 32'h0000_0005, 1'b0);
+    if (flush_req !== 1'b0) begin
+      $display("ERROR: flush_req raised while the acknowledge is up");
+      errors++;
+    end
+    flush_ack_keep = 1'b0;
+    wait_pclk(12);
+    read_expect(STATUS, 32'h0000_0001, 1'b0);
+    if (flushes_done - flushes_before != 2 || flush_req !== 1'b0) begin
+      $display("ERROR: %0d flushes for two merged requests and a queued one", flushes_done - flushes_before);
       errors++;
     end
     write_expect(CTRL, 32'd3, 1'b0);
     wait_pclk(12);
     read_expect(STATUS, 32'h0000_0001, 1'b0);
-    if (flushes_done - flushes_before != 2 || ctrl_enable !== 1'b1) begin
+    if (flushes_done - flushes_before != 3 || ctrl_enable !== 1'b1) begin
       $display("ERROR: FLUSH with ENABLE: %0d flushes, enable %b", flushes_done - flushes_before, ctrl_enable);
       errors++;
     end
