@@ -28,7 +28,7 @@ The multiply-add and the multiplier round the exact result once, to a 24-bit
 significand with the exponent unbounded, to nearest with ties to even. The
 range is then applied to the rounded value. If its magnitude is below 2^-126,
 the result is zero with the sign of the exact result. If it is 2^128 or more,
-the result is infinity with that sign. For example, 2^-126 x (1 - 2^-24)
+the result is infinity with that sign. For example, 2^-126 x (1 - 2^-25)
 rounds up to 2^-126 and stays normal, while 2^-126 x (1 - 2^-23) becomes zero.
 
 A result of exactly zero from terms of opposite sign is +0. In ``fma(a, b, c)``

@@ -111,8 +111,8 @@ exception                           modes                    reason
 core_clk and apb_clk, both ways                              sampled
 ``set_false_path -hold`` between    both                     hold has no meaning between asynchronous clocks
 core_clk and apb_clk, both ways
-``set_max_delay 1250``              both                     both resets end on ``elara_reset_sync``, which takes
-``-ignore_clock_latency`` from                               them on its own clock
+``set_max_delay 1250``              both                     both resets end on ``elara_reset_sync``, ``rst_n`` on
+``-ignore_clock_latency`` from                               core_clk and ``presetn`` on each clock
 ``rst_n`` and ``presetn``
 ``set_false_path -hold`` from       both                     the resets have no clock outside the block
 ``rst_n`` and ``presetn``

@@ -265,9 +265,10 @@ against the mean arrival.
 Resets
 ------
 
-Both resets are active low and asynchronous to every clock. Each enters a
-two-flop synchronizer on its own clock, and every flop behind it has a
-synchronous reset, so the clock must run while a reset is asserted.
+Both resets are active low and asynchronous to every clock. Each enters
+two-flop synchronizers (``rst_n`` one on ``clk``, ``presetn`` one on each
+clock), and every flop behind them has a synchronous reset, so the clocks must
+run while a reset is asserted.
 
 =========== ==================== ===============================================
 reset       minimum low time     notes
@@ -280,8 +281,9 @@ reset       minimum low time     notes
 
 The two resets need no order between them. An APB reset alone stops the
 core after its batch, and a core reset alone leaves the registers as they
-are. After both, software writes SETUP and then ENABLE, as in
-:doc:`interface`.
+are. After both, in any order and overlap at their minimum lengths, the core
+admits no batch until software writes ENABLE. Software waits for STOPPED and
+then writes SETUP and ENABLE, as in :doc:`interface`.
 
 Scan
 ----

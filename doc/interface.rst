@@ -28,7 +28,7 @@ port                      dir   width clock   function
 ``apb_paddr``             in    12    pclk    byte address, bits 1:0 ignored
 ``apb_pwdata``            in    32    pclk    write data
 ``apb_prdata``            out   32    pclk    read data
-``apb_pready``            out   1     pclk    high except during an APB reset
+``apb_pready``            out   1     pclk    low from the second ``pclk`` edge of an APB reset until the second edge after it ends
 ``apb_pslverr``           out   1     pclk    error response
 ``scan_en``               in    1     .       scan shift enable, 0 in functional mode
 ``scan_in``               in    16    .       scan chain inputs
@@ -38,7 +38,7 @@ port                      dir   width clock   function
 Both handshakes transfer a beat in a cycle where valid and ready are both high
 at the rising edge of ``clk``. Once ``out_valid`` is high it stays high, with
 ``out_data`` and ``out_last`` unchanged, until the beat is taken. ``in_ready``
-may fall without a transfer.
+may fall without a transfer. ``in_valid`` may also fall without a transfer.
 
 Coefficient stream
 ------------------
@@ -57,14 +57,17 @@ arithmetic is in :doc:`arithmetic`.
 
 A batch has begun when the port has accepted its first beat, and every batch
 that has begun is completed, whatever ENABLE does afterwards. While ENABLE is 0,
-or a flush is pending, ``in_ready`` is low between batches, so the port never
-takes the first beat of a batch that the core will not admit.
+or FLUSH_BUSY is 1, or an APB reset is in progress, ``in_ready`` is low between
+batches, so the port never takes the first beat of a batch that the core will
+not admit. A batch can still begin up to four ``clk`` cycles after the access
+that clears ENABLE or requests a flush, or after ``presetn`` falls.
 
 Result stream
 -------------
 
 Results are gathered into tiles of 32 job lines. Job line L goes to row
-L mod 32 of tile floor(L / 32). A tile is sent when its row 31 is written, or
+L mod 32 of tile floor(L / 32), counting job lines and tiles from the last core
+reset or from the flush that closed the last partial tile. A tile is sent when its row 31 is written, or
 when a flush closes it early. Tiles leave in order, each in 16 n beats, and
 ``out_last`` is high on the last beat of each tile.
 
@@ -81,14 +84,16 @@ Rows of a tile that no line has written (a flushed tile) are sent as +0
 (0x00000000) in their place, so every tile has 16 n beats.
 
 Sustained throughput is one point per cycle while the router takes every beat,
-and is held while it takes at least every other beat.
+and is held while ``out_ready`` is never low in two consecutive cycles.
 
 Registers
 ---------
 
-The APB3 slave has no wait states: ``apb_pready`` is high in every access phase
-except during an APB reset. Every access completes in two ``pclk`` cycles. A
-mapped read returns the register with unused bits 0. An access to an unmapped
+``apb_pready`` is low from the second ``pclk`` edge of an APB reset until the
+second edge after it ends, and an access in that time waits. Every other
+access completes in two ``pclk`` cycles. A mapped read returns the register
+with unused bits 0. A read returns the register as it stands in the access
+phase. An update at the edge that ends the access shows in the next read. An access to an unmapped
 address, and a write to a read-only register, completes with ``apb_pslverr``
 high and changes nothing, and a read of one returns 0.
 
@@ -110,8 +115,12 @@ CTRL
   CTRL can be written at any time, with one exception. After an APB reset, a
   write with ENABLE = 1 completes with PSLVERR and changes nothing until STATUS
   has read back STOPPED = 1 at least once in the ``pclk`` domain (the register
-  copy, whether or not software read it). A write with FLUSH = 1 requests one
-  flush. A FLUSH request while one is pending is merged into it.
+  copy, whether or not software read it). A write with FLUSH = 1 requests a
+  flush, which closes every batch that began before the access. A request
+  written while FLUSH_BUSY is 1 is merged into the flush in progress. This
+  loses nothing, because admission stays closed from a request until
+  FLUSH_BUSY has fallen, so no batch can begin between that flush and the
+  merged request.
 
   When ENABLE falls, the core completes every batch that has begun and admits
   no new one. When ENABLE rises, the core takes SETUP if it is halted (no batch
@@ -129,11 +138,14 @@ STATUS
   the corner turn holds no tile or partial tile, and the egress flops are
   empty. A partial tile therefore has to be flushed before STOPPED can rise.
   The ``pclk`` copy resets to 0, so a copy from before an APB reset never opens
-  the SETUP guard. CORE_RESET is 1 while the core is in reset. FLUSH_BUSY is 1
-  from a FLUSH request until the flush has been carried out. TILE_BUSY[t] is 1
-  while tile store t holds written rows or is being sent. All four are copies
-  taken through two-flop synchronizers, so they lag the core by up to three
-  ``pclk`` cycles.
+  the SETUP guard. CORE_RESET is 1 while the core is in reset. TILE_BUSY[t]
+  is 1 from the first batch written into tile store t until the tile's last
+  beat has entered the egress flops. These three are copies taken through
+  two-flop synchronizers, so they lag the core by up to three ``pclk`` cycles.
+  FLUSH_BUSY is 1 from the ``pclk`` edge that ends a write with FLUSH = 1 until
+  the flush has been carried out, and falls within three ``pclk`` cycles of
+  that. STATUS follows a transfer or reset at the ports and a CTRL write by at
+  most three ``pclk`` cycles and four ``clk`` cycles.
 
 ERROR
   A flag is set when the event happens at a point whose result is used: a
@@ -143,24 +155,35 @@ ERROR
   selects at the first and last point of a line (m = b, e = d, c' = +0) raise
   no flag. Writing 1 to a bit clears it. An event that reaches the register in
   the cycle of the clearing write sets the flag. Events reach ERROR through
-  the snapshot handshake, about four ``pclk`` cycles after they happen.
+  the snapshot handshake, within six ``pclk`` cycles after they happen.
 
 Counters
   The three counters are 32 bits, wrap, and are cleared by a core reset. They
-  reach ``pclk`` through the same snapshot and lag the core by a few ``pclk``
-  cycles.
+  reach ``pclk`` through the same snapshot and lag the core by up to six
+  ``pclk`` cycles. During a core reset, and until the first snapshot after it,
+  the copies show either their values from before the reset or 0.
 
 Flush
 -----
 
-A FLUSH request closes the current partial tile. While it is pending,
+A FLUSH request closes the current partial tile. While FLUSH_BUSY is 1,
 ``in_ready`` is low between batches. Once every batch that has begun is
 written into the corner turn, the tile being filled is closed. If it holds any
 written rows it is sent with its unwritten rows as +0, and the next job line
 goes to row 0 of the next tile. If it holds none, the flush does nothing. Then
-FLUSH_BUSY falls and admission resumes if ENABLE is 1. FLUSH is carried out
-whether ENABLE is 0 or 1. A flush still pending when the core is reset is
-carried out after the reset, with nothing to send.
+FLUSH_BUSY falls, and admission resumes up to four ``clk`` cycles later if
+ENABLE is 1. FLUSH is carried out whether ENABLE is 0 or 1. A flush still
+pending when the core is reset, or requested during the reset, is carried out
+after the reset, with nothing to send.
+
+Tiles use stores 0 and 1 in turn, from store 0 after a core reset. A flush of
+an empty tile does not change the store.
+
+A request written within two ``pclk`` cycles after FLUSH_BUSY has fallen,
+while the last flush's handshake is still returning, is held until that has
+ended and then raised. FLUSH_BUSY reads 1 from the write, and a batch can then
+begin up to two ``pclk`` and four ``clk`` cycles after the access, to be closed
+by this flush.
 
 Resets
 ------
@@ -174,14 +197,17 @@ reset        minimum low time             effect
                                           reset and ``out_valid`` from the third,
                                           until the core runs
 ``presetn``  4 cycles of ``pclk``         returns every register to its default, so
-                                          ENABLE is cleared; ``apb_pready`` is low
-                                          from the second rising edge of ``pclk``
-                                          in reset until two edges after it ends
+                                          ENABLE is cleared; the core reads ENABLE
+                                          as 0 from the second rising edge of
+                                          ``clk`` in reset until the second after
+                                          it ends; ``apb_pready`` is low from the
+                                          second rising edge of ``pclk`` in reset
+                                          until two edges after it ends
 ============ ============================ ============================================
 
 A core reset alone leaves the registers as they are. On leaving reset, the core
-takes ENABLE again through its synchronizer and, if it is 1, loads SETUP and
-runs. The next beat that the port accepts is line 0, point 0 of a new batch,
+takes ENABLE again through its synchronizer and, if it is 1 and no APB reset
+is in progress, loads SETUP and runs. The next beat that the port accepts is line 0, point 0 of a new batch,
 and the next job line goes to row 0 of tile store 0. Beats in flight when the
 reset starts are lost, and a beat on the router port that has not been taken is
 dropped.
@@ -190,9 +216,10 @@ An APB reset alone returns the registers to their defaults. The three counters
 and ERROR read 0 during it, and the counters take the core's values again at
 the first snapshot after it. A flush that the core has not yet carried out
 (it waits until every begun batch is written) is withdrawn, so a partial tile
-then waits for a new FLUSH. ENABLE is cleared
-on the first ``pclk`` edge of the synchronized reset, and SETUP one edge later,
-so that the core sees ENABLE fall before SETUP changes. The core then
+then waits for a new FLUSH. The core reads ENABLE as 0 through its own
+synchronizer of ``presetn`` from two ``clk`` edges after ``presetn`` falls,
+before the registers are reset on ``pclk``. ENABLE is cleared on the first
+``pclk`` edge of the synchronized reset, and SETUP one edge later. The core
 completes the batches that have begun, and stops once it has sent its tiles (a
 partial tile waits for a flush). Software that wants to restart writes CTRL
 with FLUSH if needed, waits for STATUS.STOPPED, and then writes SETUP and
@@ -200,7 +227,10 @@ ENABLE.
 
 The minimum lengths cover the two-flop reset synchronizer, one cycle with the
 reset applied behind clock gates that the reset enables, and, for ``presetn``,
-the extra cycle before SETUP is reset. Shorter pulses may be lost.
+the extra cycle before SETUP is reset. Shorter pulses may be lost. The two
+resets need no order between them. After both, in any order and overlap, the
+core admits no batch until software writes ENABLE, so it never runs on an
+ENABLE or SETUP from before the APB reset.
 
 Ordering where requests meet
 ----------------------------
@@ -216,6 +246,9 @@ accesses                                             once it reads 1
 ENABLE written 1 after an APB reset, before STOPPED  refused with PSLVERR, ENABLE stays 0
 FLUSH during a batch                                 carried out after every begun batch is written
 FLUSH with an empty tile                             nothing is sent, FLUSH_BUSY falls
+FLUSH while FLUSH_BUSY is 1                          merged into the flush in progress
+FLUSH while the last flush's handshake returns       held, then carried out as a second flush
+core reset and APB reset together, any overlap       no batch admitted until ENABLE is written
 bank read and write at one address in one cycle      the read returns the stored value of the other
                                                      tile's half of the word
 line-buffer read and write in one cycle              never happens: each macro is single-port and the

@@ -110,6 +110,11 @@ Clocks and resets
 Every flop that needs a reset uses a synchronous one, taken from
 ``elara_reset_sync`` in its own domain (``rst`` from ``rst_n``, ``prst`` from
 ``presetn``). Every clock gate is enabled while its domain's reset is asserted.
+``presetn`` has a second ``elara_reset_sync`` on ``core_clk``, and the core
+reads ENABLE as 0 while it is up. The APB reset reaches ENABLE only through
+``prst``, up to three ``pclk`` edges after ``presetn`` falls, so without this
+copy a core reset of minimum length inside the APB reset would end first and
+the core would start on the old ENABLE and SETUP.
 
 What each reset does, and its minimum length, is in :doc:`interface`.
 
@@ -122,6 +127,7 @@ signal                 direction    scheme
 CTRL.ENABLE            pclk to core level, ``elara_sync``
 flush request          pclk to core level, ``elara_sync``, four-phase with the acknowledge
 flush acknowledge      core to pclk level, ``elara_sync``
+APB reset              port to core ``elara_reset_sync``, read as ENABLE low
 SETUP fields           pclk to core held data, sampled only while stable (see below)
 snapshot request       pclk to core toggle, ``elara_sync``
 snapshot data          core to pclk held data, qualified by the acknowledge
@@ -133,9 +139,18 @@ core reset             core to pclk level, ``elara_sync``
 The core samples SETUP only when it leaves the halted state, which needs its
 synchronized ENABLE high. SETUP can change only by a write accepted while
 ENABLE is 0 and the core reports stopped, or by an APB reset, which clears
-ENABLE one ``pclk`` cycle before it returns SETUP to its default. In both cases
+ENABLE one ``pclk`` cycle before it returns SETUP to its default, while the
+core already reads ENABLE as 0 from its copy of ``presetn``. In both cases
 SETUP is stable for at least 10 ns before the core can see ENABLE high, and the
 crossing is bounded by ``set_max_delay`` well inside that.
+
+The flush handshake is four-phase. The core keeps admission closed from the
+request until it sees the request fall, not only until it acknowledges, so a
+FLUSH written on the ``pclk`` side before the acknowledge has crossed finds no
+batch begun after the flush and can be merged. A FLUSH written after the
+request has fallen but while the acknowledge is still up waits in a queue bit
+and is raised once the acknowledge has fallen, because a request raised
+earlier would be taken for the old one.
 
 Counters and error flags cross by a free-running snapshot handshake. The
 ``pclk`` side toggles a request, the core copies its counters and the flags
