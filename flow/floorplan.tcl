@@ -38,6 +38,18 @@ set die_height [expr {$core_height + 2 * $margin}]
 set side_margin [expr {max($margin, ($aspect * $die_height - $core_width) / 2)}]
 set side_margin [expr {round($side_margin / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $side_margin}]
+puts [format "floorplan: derived from this netlist: core %.3f x %.3f um, die %.3f x %.3f um" \
+  $core_width $core_height $die_width $die_height]
+
+# Outline fixed at RTL freeze
+# The derivation above gave this outline from the frozen netlist. A later
+# netlist keeps it, so that the die that chip integration places and the
+# pin and macro positions stay where they are.
+set core_width 195.102
+set core_height 123.120
+set side_margin 4.374
+set die_width [expr {$core_width + 2 * $side_margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
