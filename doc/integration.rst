@@ -279,7 +279,8 @@ reset       minimum low time     notes
                                  clears ENABLE
 =========== ==================== ===============================================
 
-The two resets need no order between them. An APB reset alone stops the
+At power-up ``presetn`` must be low before ``rst_n`` rises. Apart from that
+the two resets need no order between them. An APB reset alone stops the
 core after its batch, and a core reset alone leaves the registers as they
 are. After both, in any order and overlap at their minimum lengths, the core
 admits no batch until software writes ENABLE. Software waits for STOPPED and

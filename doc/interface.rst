@@ -60,7 +60,8 @@ that has begun is completed, whatever ENABLE does afterwards. While ENABLE is 0,
 or FLUSH_BUSY is 1, or an APB reset is in progress, ``in_ready`` is low between
 batches, so the port never takes the first beat of a batch that the core will
 not admit. A batch can still begin up to four ``clk`` cycles after the access
-that clears ENABLE or requests a flush, or after ``presetn`` falls.
+that clears ENABLE or requests a flush, or after ``presetn`` falls, and longer
+after a FLUSH request that is held (see Flush).
 
 Result stream
 -------------
@@ -118,9 +119,9 @@ CTRL
   copy, whether or not software read it). A write with FLUSH = 1 requests a
   flush, which closes every batch that began before the access. A request
   written while FLUSH_BUSY is 1 is merged into the flush in progress. This
-  loses nothing, because admission stays closed from a request until
-  FLUSH_BUSY has fallen, so no batch can begin between that flush and the
-  merged request.
+  loses nothing, because a flush is carried out only once admission has
+  closed, and admission stays closed from then until FLUSH_BUSY has fallen,
+  so no batch can begin between that flush and the merged request.
 
   When ENABLE falls, the core completes every batch that has begun and admits
   no new one. When ENABLE rises, the core takes SETUP if it is halted (no batch
@@ -166,15 +167,15 @@ Counters
 Flush
 -----
 
-A FLUSH request closes the current partial tile. While FLUSH_BUSY is 1,
-``in_ready`` is low between batches. Once every batch that has begun is
+A FLUSH request closes the current partial tile. Once the request has reached
+the core, ``in_ready`` is low between batches until FLUSH_BUSY has fallen. Once every batch that has begun is
 written into the corner turn, the tile being filled is closed. If it holds any
 written rows it is sent with its unwritten rows as +0, and the next job line
 goes to row 0 of the next tile. If it holds none, the flush does nothing. Then
 FLUSH_BUSY falls, and admission resumes up to four ``clk`` cycles later if
 ENABLE is 1. FLUSH is carried out whether ENABLE is 0 or 1. A flush still
 pending when the core is reset, or requested during the reset, is carried out
-after the reset, with nothing to send.
+during or after the reset, with nothing to send.
 
 Tiles use stores 0 and 1 in turn, from store 0 after a core reset. A flush of
 an empty tile does not change the store.
@@ -227,10 +228,13 @@ ENABLE.
 
 The minimum lengths cover the two-flop reset synchronizer, one cycle with the
 reset applied behind clock gates that the reset enables, and, for ``presetn``,
-the extra cycle before SETUP is reset. Shorter pulses may be lost. The two
-resets need no order between them. After both, in any order and overlap, the
-core admits no batch until software writes ENABLE, so it never runs on an
-ENABLE or SETUP from before the APB reset.
+the extra cycle before SETUP is reset. Shorter pulses may be lost.
+
+At power-up ``presetn`` must be low before ``rst_n`` rises, because the core
+cannot tell the registers' power-up values from values that software wrote.
+Apart from that, the two resets need no order between them. After both, in
+any order and overlap, the core admits no batch until software writes ENABLE,
+so it never runs on an ENABLE or SETUP from before the APB reset.
 
 Ordering where requests meet
 ----------------------------

@@ -150,7 +150,12 @@ FLUSH written on the ``pclk`` side before the acknowledge has crossed finds no
 batch begun after the flush and can be merged. A FLUSH written after the
 request has fallen but while the acknowledge is still up waits in a queue bit
 and is raised once the acknowledge has fallen, because a request raised
-earlier would be taken for the old one.
+earlier would be taken for the old one. The core's half of the handshake
+resets with its copy of the APB reset, not with the core reset, and a
+request pending in a core reset is acknowledged there. A core reset that
+cleared an acknowledge already seen on the ``pclk`` side would have the core
+acknowledge the same request again, and that second acknowledge would end a
+later request before the core had carried it out.
 
 Counters and error flags cross by a free-running snapshot handshake. The
 ``pclk`` side toggles a request, the core copies its counters and the flags

@@ -60,13 +60,27 @@ module elara_control (
 
   // Crossings from the APB side
   elara_sync #(
-    .WIDTH       (3),
-    .RESET_VALUE (3'b000)
+    .WIDTH       (2),
+    .RESET_VALUE (2'b00)
   ) u_request_sync (
     .clk      (clk),
     .rst      (rst),
-    .async_in ({ctrl_enable, flush_req, snap_req}),
-    .sync_out ({enable_sync, flush_sync, snap_sync})
+    .async_in ({ctrl_enable, snap_req}),
+    .sync_out ({enable_sync, snap_sync})
+  );
+
+  // The flush handshake resets with the APB reset, like the request, and
+  // runs through a core reset. A core reset that dropped an acknowledge
+  // already seen on the pclk side would have the request acknowledged twice,
+  // and the second acknowledge would end a later request.
+  elara_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_flush_sync (
+    .clk      (clk),
+    .rst      (apb_reset),
+    .async_in (flush_req),
+    .sync_out (flush_sync)
   );
 
   // ENABLE and SETUP are about to be cleared while the APB reset runs, so the
@@ -100,18 +114,24 @@ module elara_control (
   always_ff @(posedge clk) begin
     if (rst) begin
       admit_open   <= 1'b0;
-      flush_ack    <= 1'b0;
       ct_flush     <= 1'b0;
       core_stopped <= 1'b0;
     end else begin
       admit_open   <= running & enable_seen & ~flush_sync;
       ct_flush     <= flush_pending & upstream_idle;
       core_stopped <= ~running & ct_empty & ~out_valid & ~enable_seen;
-      if (flush_pending && upstream_idle) begin
-        flush_ack <= 1'b1;
-      end else if (!flush_sync) begin
-        flush_ack <= 1'b0;
-      end
+    end
+  end
+
+  // A flush pending in a core reset is acknowledged there, because the
+  // reset empties the corner turn and there is nothing to send.
+  always_ff @(posedge clk) begin
+    if (apb_reset) begin
+      flush_ack <= 1'b0;
+    end else if (flush_pending && (upstream_idle || rst)) begin
+      flush_ack <= 1'b1;
+    end else if (!flush_sync) begin
+      flush_ack <= 1'b0;
     end
   end
 
