@@ -2,7 +2,7 @@
 # Four-state reset check in Icarus: no control output is unknown after each reset
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/xcheck
+out=${XCHECK_OUT:-$root/build/xcheck}
 mkdir -p "$out"
 
 iverilog -g2012 -o "$out/xcheck.vvp" -I "$root/rtl" \

@@ -111,10 +111,24 @@ module xcheck_tb;
     scan_en     = 1'b0;
     scan_in     = '0;
 
-    // Both resets from power-up, at their minimum lengths plus the synchronizer
-    repeat (8) @(posedge pclk);
-    rst_n   = 1'b1;
-    presetn = 1'b1;
+    // Both resets from power-up at their minimum lengths. The core leaves its
+    // reset about 25 ns before the APB reset ends, while ENABLE is still
+    // unknown or only just cleared, and its outputs must stay known meanwhile.
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+        while (!presetn) begin
+          @(negedge clk);
+          check_core("inside the APB reset");
+        end
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        presetn = 1'b1;
+      end
+    join
     watch("after both resets", 200);
 
     // Registers must read known values
