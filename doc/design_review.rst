@@ -641,3 +641,85 @@ estimate goals.
      - low
      - Gone with the withdrawn flow change.
      - .
+
+Review of the flush and reset repair
+------------------------------------
+
+Two faults of the released RTL, FR-1 and FR-2, were repaired in
+``elara_csr``, ``elara_control`` and the top. The repair was then read by a
+reader who had no part in it, with :doc:`interface`, the RTL and the
+Resets and Crossings parts of :doc:`plan`. The reader worked both resets at
+every offset from -60 to +60 ns in 0.5 ns steps at five ``pclk`` phases
+(4,820 runs) and a second FLUSH against the timing of a core reset (976
+runs), and found FR-3 to FR-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - One batch in tile store 0, CTRL written 0x3, the next batch offered
+       from six ``clk`` cycles later and accepted once the flush is carried
+       out, then CTRL written 0x3 again 3 ``pclk`` cycles after the first.
+       The acknowledge had priority over the write, so the second request
+       was dropped, FLUSH_BUSY fell and the tile never left.
+     - blocker
+     - A request written while the request is up is merged, and the core
+       keeps admission closed until it sees the request fall. One written
+       while the acknowledge returns is held and raised after it.
+       FLUSH_BUSY is the request or the held request.
+     - ``races`` (second FLUSH at 2 to 9 edges), ``tests/unit_csr``
+   * - FR-2
+     - Both resets at their minimum lengths together, or ``presetn`` up to
+       28 ns ahead, from a running job or from power-up with ENABLE at 1:
+       the core left its reset before the APB reset had cleared ENABLE on
+       ``pclk`` and ran a batch on the old ENABLE and SETUP.
+     - blocker
+     - A second ``elara_reset_sync`` of ``presetn`` on ``core_clk``; the
+       core reads ENABLE as 0 while it is up.
+     - ``resets_together`` (power-up and in-job cases), ``tests/xcheck``
+   * - FR-3
+     - A core reset starting 6.5 to 14 ns after a FLUSH access cleared
+       ``flush_ack`` after ``pclk`` had seen it. The core acknowledged the
+       same request again after the reset, and that acknowledge ended a
+       FLUSH written 3 or 4 ``pclk`` cycles after the first before the core
+       had carried it out (120 of 976 cases).
+     - blocker
+     - The flush synchronizer and ``flush_ack`` reset with the core's copy
+       of the APB reset, and a request pending in a core reset is
+       acknowledged there. The sweep then loses no batch begun before the
+       second write.
+     - ``races`` (second FLUSH with a core reset across the acknowledge)
+   * - FR-4
+     - A FLUSH written one or two ``pclk`` cycles after FLUSH_BUSY fell is
+       held with FLUSH_BUSY at 1 while ``in_ready`` stays high, and a batch
+       began 8.9 ns after the access. The revised text said that admission
+       is closed while FLUSH_BUSY is 1.
+     - medium
+     - :doc:`interface` states admission from the request reaching the
+       core, and the longer bound for a held request (two ``pclk`` and four
+       ``clk`` cycles).
+     - ``races`` (a batch begun after the second write is accepted either
+       way)
+   * - FR-5
+     - From power-up with ENABLE at 1 and LINE_LEN 48, ``rst_n`` released
+       at 10 ns and ``presetn`` low only from 50 ns: a batch began at
+       19.4 ns on a LINE_LEN that SETUP never accepts. No logic on the core
+       side can tell power-up register values from written ones.
+     - medium
+     - :doc:`interface` and :doc:`integration` require ``presetn`` to be
+       low before ``rst_n`` rises at power-up.
+     - none: a rule for the chip's reset sequence
+   * - FR-6
+     - Admission stays closed from a request until the core sees it fall,
+       about three ``pclk`` and four ``clk`` cycles (35 ns) after the flush
+       is carried out, so back-to-back FLUSH writes can hold the input.
+     - low
+     - None. A flush closes a partial tile, which a job needs at most once
+       a tile.
+     - .

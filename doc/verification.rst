@@ -254,8 +254,13 @@ run                 what it checks                                              
                     at once by a SETUP write (refused) and an ENABLE write (refused),
                     then the restart sequence. An APB reset with the bus idle and an
                     ID read as the first access.
-``resets_together`` Both resets at their minimum lengths from four random states. The   DR-3, second
-                    core reset stepped cycle by cycle across the ENABLE crossing and    review 6
+``resets_together`` Bring-up with both resets at their minimum lengths and a beat       DR-3, second
+                    offered from power-up, then both resets at their minimum lengths    review 6,
+                    in a running ``order4`` job, ``presetn`` leading by 0 to 28 ns.     FR-2
+                    No beat may be taken until ENABLE is written, and SETUP then
+                    ENABLE must be accepted. Both resets at their minimum lengths
+                    from four random states. The
+                    core reset stepped cycle by cycle across the ENABLE crossing and
                     the FLUSH crossing, and the APB reset stepped across the FLUSH
                     crossing and across the rise of STOPPED at the end of a job. The
                     counters are checked after every step. Each reset alone with the
@@ -266,7 +271,12 @@ run                 what it checks                                              
                     and raised at once. ENABLE written early after an APB reset, with
                     a partial tile held. Overlapping resets around the ENABLE write,
                     after which the default SETUP must be used.
-``races``           ERROR cleared one to three times in a row, at random phases, while  DR-4
+``races``           A second FLUSH written 2 to 9 ``pclk`` edges after the first, with  DR-4, FR-1,
+                    the next batch offered. Every batch begun before the second write   FR-3
+                    must leave closed without another FLUSH, and FLUSH_BUSY must stay
+                    1 until it does. The same at 3 to 5 edges with a core reset across
+                    the first flush's acknowledge. Then
+                    ERROR cleared one to three times in a row, at random phases, while
                     ``errors6`` streams with gaps and a random router, for 40 rounds.
                     After each clear, ERROR must hold the flags of every batch that
                     began after the clear and that BATCH_COUNT shows ended, and no
@@ -412,7 +422,7 @@ proof                           fault and unit                                co
 ``forward_stage5_state``        the same in stage 5                           as ``forward_stage1_state``                                  PASS    958
 ``forward_stage6_state``        the same in stage 6                           as ``forward_stage1_state``                                  PASS    665
 ``forward_state_control``       stage 3 loads only in reset                   as ``forward_stage1_state``                                  FAIL    18
-``functions_refused``           none, the multiplier unit listed as a         the miter is not built, because the unit holds registers     REFUSED 1
+``functions_refused``           none, the multiplier unit listed as a         the miter is not built, because the unit holds registers    REFUSED 1
                                 function
 ``store_fill_rows``             STORE_FILL's case match stuck at 1 in the     ``tile_rows`` of both stores in every cycle. Assumed: room   PASS    5
                                 logic of ``tile_rows``, ``elara_corner_turn`` before a batch begins, an end only for an open batch, at
@@ -497,8 +507,14 @@ These are not checked, or only loosely:
 - After an APB reset during an ENABLE or FLUSH write, the bench only requires
   that a repeated request gives one flushed tile. Whether the first request
   survived is left free.
-- FLUSH_BUSY is required to be 1 only while a flush is held up behind a
-  stalled router. After an ordinary request it falls too soon to sample.
+- FLUSH_BUSY is required to be 1 while a flush is held up behind a stalled
+  router and, in ``races``, until a tile owed to a second FLUSH has left.
+  Its fall is bounded only loosely, to two STATUS reads after the closed
+  tile's first beat.
+- The power-up case of ``resets_together`` shows the fault it guards against
+  only from a start state with ENABLE at 1 and the APB reset synchronizer at
+  0. The all-ones start of the gate-level runs does not reach it, and random
+  starts reach it about one time in eight.
 - The APB reset case in ``races`` takes a flush that waits for a begun batch
   as not yet begun by the core, so it must be withdrawn. :doc:`interface`
   does not define when the core begins a flush, and this reading is ours. A
