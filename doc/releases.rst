@@ -219,6 +219,28 @@ file                                            SHA-256                         
 ``build/views/elara_adi.shift.FF.sdc``          3cf6e22ea333b0ef3c512809718e004c1a3282e1f56cfd05056148fb4080aea2 release 1.1 build
 =============================================== ================================================================ ====================
 
+Known faults of releases 1.0 to 1.1
+-----------------------------------
+
+The RTL of releases 1.0, 1.0.1 and 1.1 has three faults in the flush
+handshake and the resets (``doc/design_review.rst``, FR-1 to FR-3). They
+are repaired from commit ``7318fd2`` on, and no release holds the repair
+yet.
+
+- A FLUSH written while the previous flush's acknowledge is on its way back
+  is lost. FLUSH_BUSY falls without it, the partial tile is never closed
+  and STOPPED does not rise. Software avoids it by writing FLUSH only after
+  STATUS has read FLUSH_BUSY = 0.
+- With both resets at their minimum lengths, and the core reset ending
+  before the APB reset has cleared ENABLE on ``pclk``, the core runs a
+  batch on the ENABLE and SETUP from before the reset. A chip avoids it by
+  holding ``rst_n`` low until at least four ``pclk`` cycles after
+  ``presetn`` falls.
+- A core reset during a flush acknowledge can make the next FLUSH end
+  before the core carries it out, with the same result as the first fault,
+  even where software waits for FLUSH_BUSY = 0. It is avoided only by not
+  resetting the core while FLUSH_BUSY is 1.
+
 Rebuilding a release
 --------------------
 
