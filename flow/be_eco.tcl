@@ -213,16 +213,19 @@ foreach net [$block getNets] {
 global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
 write_db $scratch_dir/eco_${mode}_placed.odb
 
-# Incremental detailed route, each attempt in a session of its own
+# Detailed route, each attempt in a session of its own
 # Nets that keep their wires stay fixed through the router's first three
-# passes, each a pass over the whole die. A pass can stop on DRT-1231 for a
-# pin of an untouched net; that net's wire is then destroyed and the route
-# runs again, up to four attempts. A second detailed_route in the session of
-# the first started from 7,355 markers and stalled at 1,652 (first 1.1 build),
-# while a new session on the same database, with the same net unrouted,
-# started from 5,703 and routed clean in seven passes. Every attempt therefore
-# runs flow/be_eco_route.tcl in a new OpenROAD session, from the database and
-# the cell and wire lists written here, and that session writes the output.
+# passes, each a pass over the whole die. A later pass can stop on DRT-1231
+# for a pin of an untouched net that it has ripped up, since the incremental
+# route computes access points only for the pins of the nets it was given.
+# Destroying the named nets' wires and routing again only moved the stop to
+# other pins: four attempts in a row stopped on five different pins (the
+# build of runs/function_repair.rst). A second attempt therefore destroys
+# every signal wire and routes the whole die again from its guides, as the
+# main route did. A route continued in the session of a stopped one stalled
+# (7,355 markers down to 1,652 on the first 1.1 build), so every attempt runs
+# flow/be_eco_route.tcl in a new OpenROAD session, from the database and the
+# cell and wire lists written here, and that session writes the output.
 set placed $scratch_dir/eco_${mode}_placed.odb
 set state $scratch_dir/eco_${mode}_state.tcl
 set route_log $scratch_dir/eco_${mode}_route.log
@@ -250,23 +253,26 @@ while {1} {
   set log [open $route_log]
   set text [read $log]
   close $log
-  if {$attempts >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempts >= 2 || [llength $pins] == 0} {
     error "ECO $mode route session: $message"
   }
-  # The database keeps the escaped brackets of the message in its names.
-  set split [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "ECO $mode detailed route: DRT-1231 on $pin, and the pin's cell was not found"
+  foreach {match pin} $pins {
+    puts "ECO $mode: DRT-1231 on [string map {\\ {}} $pin]"
   }
-  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-  set pin [string map {\\ {}} $pin]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+  # Every signal net routed again
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] 1
+      incr destroyed
+    }
   }
-  dict set touched [$net getName] 1
-  dict unset wire_entries [$net getName]
-  puts "ECO $mode: DRT-1231 on $pin, route again with [$net getName] unrouted (attempt [expr {$attempts + 1}])"
+  set wire_entries [dict create]
+  puts "ECO $mode: $destroyed signal wires destroyed, the whole die routed again from its guides (attempt [expr {$attempts + 1}])"
 }
 if {![file isfile $output]} {
   error "ECO $mode: the route session ended without writing $output"
