@@ -76,6 +76,18 @@ foreach corner {SS TT FF} {
 puts [format "ECO %s: worst setup at SS %.1f ps, worst hold %.1f ps" $mode $worst_setup $worst_hold]
 
 global_route -start_incremental
+
+# Slew, capacitance and fanout on the extracted wires
+# Global route repairs these on estimated wires, and a net can come out over
+# its limit once routed: on the repaired RTL's layout net _15315_, a NAND2x1
+# with five loads, read 326 ps of slew at SS against 320. The functional
+# round repairs such nets on the extracted wires, ahead of the timing repair.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "ECO $mode: $electrical slew, capacitance and fanout violations"
+if {$mode eq "func" && $electrical > 0} {
+  repair_design -verbose
+}
+
 if {$mode eq "func" && $worst_setup < 22} {
   repair_timing -setup -setup_margin 25 -verbose
 }
@@ -258,7 +270,7 @@ while {1} {
     error "ECO $mode route session: $message"
   }
   foreach {match pin} $pins {
-    puts "ECO $mode: DRT-1231 on [string map {\\ {}} $pin]"
+    puts "ECO $mode: DRT-1231 on [string map {\\ {}} $pin], route again with every signal wire destroyed"
   }
 
   # Every signal net routed again
