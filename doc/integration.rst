@@ -290,8 +290,8 @@ Scan
 ----
 
 The block has 16 scan chains of mux-D flops (SDFH cells, mostly SDFHx1),
-shifted at 100 MHz with ``scan_en`` high. Chains 0 to 14 hold the 7,147
-``core_clk`` flops and shift on ``clk``. Chain 15 holds the 126 ``apb_clk``
+shifted at 100 MHz with ``scan_en`` high. Chains 0 to 14 hold the 7,149
+``core_clk`` flops and shift on ``clk``. Chain 15 holds the 127 ``apb_clk``
 flops and shifts on ``pclk``, so no chain crosses between the clocks. The
 chain outputs come from QN, so each chain inverts from one flop to the next,
 and the pattern tool must read the netlist for that.
@@ -301,7 +301,7 @@ chains      clock      flops each  ports
 =========== ========== =========== ==================
 0 to 14     ``clk``    476 or 477  ``scan_in[14:0]``,
                                    ``scan_out[14:0]``
-15          ``pclk``   126         ``scan_in[15]``,
+15          ``pclk``   127         ``scan_in[15]``,
                                    ``scan_out[15]``
 =========== ========== =========== ==================
 
@@ -328,9 +328,10 @@ clean build of 1.0 the functional round read 11.2 ps of setup and 11.0 ps
 of hold and repaired both (:doc:`../runs/release_reproduction` lists the
 lines). In the release 1.1 build it read 41.0 ps of setup and 2.6 ps of hold
 at FF and repaired hold with 19 cells. In both the shift round found
-nothing to repair. Each route attempt of a round runs in an OpenROAD
-session of its own, and an attempt that stops on DRT-1231 leaves that pin's
-net unrouted for the next.
+nothing to repair. The functional round also repairs slew, capacitance
+and fanout on the extracted wires. Each route attempt of a round runs in an
+OpenROAD session of its own, and if the incremental attempt stops on
+DRT-1231 the next routes the whole die again from its guides.
 :doc:`constraints` derives these margins.
 
 Each ECO round stops if the router leaves markers, if a cell that should

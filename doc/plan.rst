@@ -253,7 +253,7 @@ tiehi     TIEHIx1_ASAP7_75t_R   1     constant one for a change, output
                                       open
 flop      SDFHx1_ASAP7_75t_L    4     rule, ``core_clk``
 apbflop   SDFHx1_ASAP7_75t_L    4     rule, ``apb_clk``, only in groups
-                                      in reach of its 126 registers
+                                      in reach of its 127 registers
 ========= ===================== ===== ===============================
 
 The spare flops are the design's own scan flop, so a fix can also put a new

@@ -1,0 +1,149 @@
+Flush and reset repair
+======================
+
+This record covers the one RTL change since the freeze (:doc:`rtl_freeze`):
+the repair of three faults in the flush handshake and the two resets, the
+tests that show them, and the layout built from the repaired RTL. The faults
+and the review of the repair are FR-1 to FR-6 in ``doc/design_review.rst``.
+Figures on SRAM paths, power and IR drop rest on the macros' typical-only
+models and are estimates.
+
+Faults
+------
+
+FR-1. In ``elara_csr`` the flush request register gave the synchronized
+acknowledge priority over a CTRL write, so a FLUSH written while the previous
+flush's acknowledge was up was dropped and FLUSH_BUSY fell although nothing
+had been carried out for it. A FLUSH written while the request was still up
+but already acknowledged by the core was merged into a flush that was done,
+while the core had already reopened admission. Either way a batch begun
+after the first flush stayed in a partial tile, and STOPPED never rose.
+
+FR-2. The core's ENABLE synchronizer was cleared by the core reset alone.
+With both resets at their minimum lengths, or ``presetn`` up to 28 ns ahead
+of ``rst_n``, the core left its reset about 12.5 ns after ``rst_n`` fell and
+took ENABLE again before the APB reset had cleared it on ``pclk`` (up to
+30 ns after ``presetn`` fell). It then loaded SETUP and admitted a batch on
+the old values, and from power-up on whatever ENABLE and SETUP powered up as.
+
+FR-3, found by the review of the first repair. A core reset during the flush
+acknowledge cleared ``flush_ack`` after the ``pclk`` side had seen it. The
+core acknowledged the same request again after the reset, and that second
+acknowledge ended a FLUSH written three or four ``pclk`` cycles later before
+the core had carried it out (120 of 976 cases of a sweep of the reset time
+and the second write's edge).
+
+Repair
+------
+
+- ``elara_csr``: a FLUSH written while the request is up is merged; one
+  written while the acknowledge is still returning waits in
+  ``flush_queued`` and is raised once the acknowledge has fallen. FLUSH_BUSY
+  is the request or the held request.
+- ``elara_control``: admission stays closed from the request until the core
+  sees it fall, so no batch begins between a flush and a FLUSH merged into
+  it. The flush synchronizer and ``flush_ack`` reset with the core's copy of
+  the APB reset, and a request pending in a core reset is acknowledged
+  there. The core reads ENABLE as 0 while that copy is up.
+- ``elara_adi``: ``u_apb_reset_core_sync``, a second ``elara_reset_sync`` of
+  ``presetn`` on ``clk``.
+
+The cell count grows by three flops (two synchronizer stages and the held
+request) and a few gates. ``doc/interface.rst`` gives the merge rule,
+FLUSH_BUSY's rise and fall, the crossing times and the power-up order of
+the resets.
+
+Tests
+-----
+
+Each case below failed on the RTL before the repair it covers and passes
+after it (the bench built by Verilator, ``races`` at seed 10 and
+``resets_together`` at seeds 7 and 8)::
+
+  second FLUSH at offset 2: next batch begun before it
+  ERROR at 973.126 ns, core cycle 778: FLUSH_BUSY fell after a second FLUSH at offset 2, poll 1, with the next batch still held
+  ERROR at 3473.126 ns, core cycle 2778: batch begun before a second FLUSH at offset 2 never left, 16 out beats missing
+
+  ERROR at 1695.626 ns, core cycle 1357: beat taken after both resets before ENABLE was written
+  ERROR at 1695.626 ns, core cycle 1357: batch 0 began during an APB reset
+
+  ERROR at 9800.626 ns, core cycle 7840: FLUSH_BUSY fell after a second FLUSH at offset 4, poll 0, with the next batch still held
+  ERROR at 12300.626 ns, core cycle 9840: batch begun before a second FLUSH at offset 4 never left, 16 out beats missing
+
+The first block is FR-1 on the original RTL, the second FR-2 on the original
+RTL, and the third FR-3 on the RTL with only the first repair. The power-up
+case of FR-2 failed from 5 of 40 random Verilator start states on the
+original RTL and from none on the repaired one. ``tests/unit_csr`` now
+expects a FLUSH written behind the acknowledge to be held and carried out
+(two flushes for two merged requests and a held one) and fails on the
+original ``elara_csr``. The
+four-state check (``tests/xcheck``) holds both resets at their minimum
+lengths. It passes on the old RTL too, because Icarus takes an unknown
+condition as false.
+
+The function group on the final tree (``signoff run --only
+lock,design,bench,coverage,mutants -j 6``) passed: coverage 99.49% of lines
+and 99.29% of branches, mutants 29 of 30 and 20 of 20 in control. The
+survivor is the NaN test of operand a in ``elara_fp_fma``, which ``make
+equiv`` proves equal (``doc/verification.rst``).
+
+Layout
+------
+
+The repaired RTL is built in a clone of this repository with its own build
+folder at 8 threads (``make signoff``). The first start, at ``fbaccb0``, was
+stopped in synthesis: the floorplan derived the die from the new netlist's
+6,924.8 um2 of cells as 203.904 x 127.440 um, one site wider than the
+frozen outline, so ``flow/floorplan.tcl`` now prints the derived outline and
+applies the frozen one (``5c5a4f5``). The second start was stopped in
+detailed routing when the review found FR-3. The third, at ``7318fd2``, ran
+from an empty folder:
+
+================================ ========= ==========================================
+stage                            time      notes
+================================ ========= ==========================================
+synthesis to detailed placement  9.5 min   die 203.850 x 127.440 um, starting
+                                           utilization 49.88%; 41 spare groups,
+                                           1,822 cells, 201.3 um2
+clock tree                       5.0 min
+shift                            0.8 min
+global route                     7.6 min   setup +18.9 ps and hold +15.8 ps at
+                                           global route, no overflow
+detailed route                   46.2 min  0 violations
+ECO, functional round            stopped   see below
+================================ ========= ==========================================
+
+On the extracted wires the main flow's database read::
+
+  ECO func before SS: setup WNS 31.7 ps, TNS 0.0 ps, hold WNS 25.3 ps
+  ECO func before TT: setup WNS 144.1 ps, TNS 0.0 ps, hold WNS 19.7 ps
+  ECO func before FF: setup WNS 205.2 ps, TNS 0.0 ps, hold WNS 10.9 ps
+
+Hold at FF was under the 12 ps trigger, and the round added six hold cells.
+Its incremental route stopped on DRT-1231 in all four attempts, each time on
+other pins of nets it had not been given::
+
+  ECO func: DRT-1231 on spare_g24_flop_2/SI, route again with spare_g24_low_0 unrouted (attempt 2)
+  ECO func: DRT-1231 on u_forward.u_update_fma.sum_1[69]$_DFF_P_/D, route again with u_forward.u_update_fma.merged_sum\[69\] unrouted (attempt 3)
+  ECO func: DRT-1231 on u_control.snap_stall_count[13]$_SDFF_PP0_/SI, route again with net5995 unrouted (attempt 4)
+  [ERROR DRT-1231] Pin u_forward.gen_state\[5\].c_q\[5\]$_DFF_P_/SI does not have access point
+
+The incremental route computes access points for the pins of the nets it is
+given, and a later pass that rips up a kept net finds none on that net's
+pins. Destroying the named net's wire only moves the stop elsewhere, so the
+stage now follows one stopped attempt with a route of the whole die from its
+guides (``61fc8b8``). On that run the second attempt routed clean in 29.7
+minutes, but it read::
+
+  ECO func after FF: setup WNS 205.7 ps, TNS 0.0 ps, hold WNS 10.4 ps
+  _70774_/B                             320.00  324.28   -4.28 (VIOLATED)
+
+and the stage failed, because the log check found the first attempt's
+DRT-1231 without a recovery line of the form it reads. The slew miss is not
+from the ECO: the main route's layout read 326.4 ps on the same net
+(``_15315_``, a NAND2x1 with five loads) once extracted, which global route's
+repair on estimated wires had not seen. The stage now writes the recovery
+line the check reads and repairs slew, capacitance and fanout on the
+extracted wires ahead of the timing repair (``ac3b8e1``). A whole route
+after the repair also moves hold: the repair's 13 ps at FF came out at
+10.4 ps, above the specification's 10 ps but under the 12 ps trigger.

@@ -13,31 +13,44 @@ about 50,000 placed cells, four line-buffer and eight corner-turn SRAM macros.
 drawn from its GDS by `flow/route_image.py`: signal routing on M3 to M7 in
 blue, macros green, M6 straps purple, M7 straps red.*
 
-**Status: signed off.** The RTL is frozen ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-**Release 1.1** is the current release: the clock tree and hold repair of
-[runs/clock_tree_trials.rst](runs/clock_tree_trials.rst), built in one empty
-build folder at 8 threads (its ECO stage run from a later commit that
-changed only that stage) and closed through the ECO round, with `SIGNOFF PASS`
-in both modes at SS, TT and FF and nothing pending, recorded and then
-passed with `signoff run --release` on the same build
-([runs/release_1.1.rst](runs/release_1.1.rst); [doc/releases.rst](doc/releases.rst)
-gives its commit and checksums). Against 1.0 it needs 2,208 hold-repair
-cells in place of 3,941, has 1,378 fewer placed cells, reads setup +40.0 ps
-at SS in place of +33.9 ps and a `core_clk` skew of 43.7 ps in place of
-52.3 ps. Its clock arrives 3.5 to 7.9 ps earlier at the hand-off SDCs'
-reference registers, so a top balanced to 1.0 balances again to 1.1's
-figures ([views/README.rst](views/README.rst)).
+**Status: release 1.1 is signed off; the repaired RTL of this commit is not
+yet.** This commit's RTL carries the repair of three faults in the flush
+handshake and the two resets ([runs/function_repair.rst](runs/function_repair.rst);
+`doc/design_review.rst`, FR-1 to FR-6), the one RTL change since the freeze
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Its testbench, coverage and
+mutant checks pass, but its layout has not been built through sign-off:
+the first build of it stopped in the ECO stage, which now routes the whole
+die again when its incremental route stops on DRT-1231 and repairs slew on
+the extracted wires. `signoff/pending` lists what stays open until that
+layout is recorded.
 
-**Release 1.2** is in progress: spare groups in the base layers for a
-later metal-only change ([doc/plan.rst](doc/plan.rst), Spare cells, held by
-`scripts/check_spares.py` in CI and in `make signoff`), a comparison of the
-flow's parasitic estimates with the extraction
-([runs/estimates_1.1.rst](runs/estimates_1.1.rst)), and timing models that
-follow the input transition. Its first build
-([runs/build_1.2_first.rst](runs/build_1.2_first.rst)) passed every sign-off
-check of the layout with 1,910 spare cells in 44 groups (213.8 um2) beside
-53,250 placed cells of the function; it is not recorded or released, and the
-spares are not part of the "about 50,000" figure below.
+**Release 1.1** is the last signed-off release: the clock tree and hold
+repair of [runs/clock_tree_trials.rst](runs/clock_tree_trials.rst), built in
+one empty build folder at 8 threads (its ECO stage run from a later commit
+that changed only that stage) and closed through the ECO round, with
+`SIGNOFF PASS` in both modes at SS, TT and FF and nothing pending, recorded
+and then passed with `signoff run --release` on the same build
+([runs/release_1.1.rst](runs/release_1.1.rst); [doc/releases.rst](doc/releases.rst)
+gives its commit and checksums). Its RTL has the three faults, and
+[doc/releases.rst](doc/releases.rst) (Known faults) says what software and
+the chip can do about each. Against 1.0 it needs 2,208 hold-repair cells in
+place of 3,941, has 1,378 fewer placed cells, reads setup +40.0 ps at SS in
+place of +33.9 ps and a `core_clk` skew of 43.7 ps in place of 52.3 ps. Its
+clock arrives 3.5 to 7.9 ps earlier at the hand-off SDCs' reference
+registers, so a top balanced to 1.0 balances again to 1.1's figures
+([views/README.rst](views/README.rst)).
+
+Since 1.1 the flow also places spare groups in the base layers for a later
+metal-only change ([doc/plan.rst](doc/plan.rst), Spare cells, held by
+`scripts/check_spares.py` in CI and in `make signoff`), compares the flow's
+parasitic estimates with the extraction
+([runs/estimates_1.1.rst](runs/estimates_1.1.rst)), and writes timing models
+that follow the input transition. The first build with spares
+([runs/build_1.2_first.rst](runs/build_1.2_first.rst), on the RTL before the
+repair) passed every sign-off check of the layout with 1,910 spare cells in
+44 groups (213.8 um2) beside 53,250 placed cells of the function; it was
+not recorded or released, and the spares are not part of the "about 50,000"
+figure below.
 
 Four goals of release 1.1 beyond the specification are listed with their
 best figures in [runs/release_1.1.rst](runs/release_1.1.rst). One is met:
@@ -98,10 +111,16 @@ OpenROAD session of its own; the hand-off views, each with its own check;
 the ECO stage's own checks, each seen to fail on a bad input
 (`tests/eco/run.sh`); the componentwise accuracy check; equivalence proofs
 for the four mutant survivors, the forward stage gate reset at every stage
-of the pipe (`make equiv`).
+of the pipe (`make equiv`); on this commit's repaired RTL, the testbench,
+coverage (99.49% of lines, 99.29% of branches) and mutants (29 of 30, 20 of
+20 in control).
 
 Open:
 
+- The layout of the repaired RTL is not signed off. `signoff/pending`
+  holds `rebuilt` and `record`, since the committed views and
+  `runs/signoff.csv` are release 1.1's, and any other check that its first
+  whole build fails will join them.
 - The main flow does not clear the ECO stage's triggers: hold at the SRAM
   inputs and at the chain hops between clock domains loses up to 27.0 and
   18.9 ps from the global-route estimate to the extracted wires
@@ -118,10 +137,17 @@ Open:
   (`doc/design_review.rst`, ER-1 to ER-10). The first 1.2 build, on the
   platform's values, read 11.7 ps of hold at FF against the ECO stage's 12 ps
   trigger; every build so far needed the functional ECO round.
-- The ECO stage's incremental route is slow: the router's whole-die passes
-  take 8 minutes each at 8 threads, and on both 1.1 builds the first attempt
-  stopped on DRT-1231 at `u_forward.r0_tag[4]` `SI`, a pin that kept its
-  wire, so the round took 68 to 74 minutes. Its cause is not understood.
+- The ECO stage's incremental route stops on DRT-1231 on pins of nets it
+  was not given: on both 1.1 builds at `u_forward.r0_tag[4]` `SI`, and on
+  the first build of the repaired RTL in four attempts in a row, each on
+  other pins. Since then one stopped attempt is followed by a route of the
+  whole die from its guides (about 30 minutes at 8 threads), which changes
+  every wire after the repair: on that build FF hold went from the
+  repair's 13 ps to 10.4 ps.
+- Global route left one net over its slew limit on the first build of the
+  repaired RTL (`_15315_`, 326 ps against 320 ps at SS, extracted). The
+  ECO stage now repairs slew, capacitance and fanout on the extracted
+  wires; it has not yet run on a whole build.
 - The `core_clk` skew (43.7 ps) misses the 35 ps goal: the tree is balanced
   on placement estimates, and routing moved the domain means by 15 to
   41 ps unevenly. The power (96.30 mW) misses the 96.1 mW goal by 0.2 mW.
@@ -133,7 +159,8 @@ Open:
   the release 1.1 final files every figure lies within 0.005 ps optimistic
   and 5.9 ps pessimistic at SS, TT and FF, where the 1.1 models read up to
   21.2 ps optimistic (`views/README.rst`, `doc/integration.rst`). The
-  committed views are still 1.1's, until a 1.2 layout is recorded.
+  committed views are still release 1.1's, until a layout of the repaired
+  RTL is recorded.
 
 Estimates: power, IR drop and every path that starts or ends at an SRAM.
 
