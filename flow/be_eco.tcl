@@ -77,13 +77,16 @@ puts [format "ECO %s: worst setup at SS %.1f ps, worst hold %.1f ps" $mode $wors
 
 global_route -start_incremental
 
-# Slew, capacitance and fanout on the extracted wires
+# Slew and capacitance on the extracted wires
 # Global route repairs these on estimated wires, and a net can come out over
 # its limit once routed: on the repaired RTL's layout net _15315_, a NAND2x1
 # with five loads, read 326 ps of slew at SS against 320. The functional
 # round repairs such nets on the extracted wires, ahead of the timing repair.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "ECO $mode: $electrical slew, capacitance and fanout violations"
+# Fanout does not depend on the wires, and sta::max_fanout_violation_count
+# crashes in this session (signal 11 in CheckFanouts::check), so it is left
+# to the earlier stages.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO $mode: $electrical slew and capacitance violations"
 if {$mode eq "func" && $electrical > 0} {
   repair_design -verbose
 }
