@@ -57,9 +57,9 @@ arithmetic is in :doc:`arithmetic`.
 
 A batch has begun when the port has accepted its first beat, and every batch
 that has begun is completed, whatever ENABLE does afterwards. While ENABLE is 0,
-or FLUSH_BUSY is 1, or an APB reset is in progress, ``in_ready`` is low between
-batches, so the port never takes the first beat of a batch that the core will
-not admit. A batch can still begin up to four ``clk`` cycles after the access
+a flush request is at the core, or an APB reset is in progress, ``in_ready`` is
+low between batches, so the port never takes the first beat of a batch that
+the core will not admit. A batch can still begin up to four ``clk`` cycles after the access
 that clears ENABLE or requests a flush, or after ``presetn`` falls, and longer
 after a FLUSH request that is held (see Flush).
 
@@ -168,8 +168,9 @@ Flush
 -----
 
 A FLUSH request closes the current partial tile. Once the request has reached
-the core, ``in_ready`` is low between batches until FLUSH_BUSY has fallen. Once every batch that has begun is
-written into the corner turn, the tile being filled is closed. If it holds any
+the core, ``in_ready`` is low between batches until FLUSH_BUSY has fallen.
+Once every batch that has begun is written into the corner turn, the tile
+being filled is closed. If it holds any
 written rows it is sent with its unwritten rows as +0, and the next job line
 goes to row 0 of the next tile. If it holds none, the flush does nothing. Then
 FLUSH_BUSY falls, and admission resumes up to four ``clk`` cycles later if
