@@ -143,7 +143,33 @@ DRT-1231 without a recovery line of the form it reads. The slew miss is not
 from the ECO: the main route's layout read 326.4 ps on the same net
 (``_15315_``, a NAND2x1 with five loads) once extracted, which global route's
 repair on estimated wires had not seen. The stage now writes the recovery
-line the check reads and repairs slew, capacitance and fanout on the
-extracted wires ahead of the timing repair (``ac3b8e1``). A whole route
+line the check reads and repairs slew and capacitance on the extracted
+wires ahead of the timing repair (``ac3b8e1``, ``a8593b9``). A first form
+also counted fanout violations, and ``sta::max_fanout_violation_count``
+crashed the session (signal 11 in ``CheckFanouts::check``). A whole route
 after the repair also moves hold: the repair's 13 ps at FF came out at
 10.4 ps, above the specification's 10 ps but under the 12 ps trigger.
+
+The next run of the stage (``a8593b9``, from the same routed database)
+found five slew pins, buffered ``_15315_`` with two cells, added six hold
+cells, stopped again on DRT-1231 at ``spare_g24_flop_2/SI`` in the
+incremental attempt, and routed the whole die clean in its second::
+
+  ECO func: 5 slew and capacitance violations
+  [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+  [INFO RSZ-0032] Inserted 6 hold buffers.
+  ECO func after SS: setup WNS 31.4 ps, TNS 0.0 ps, hold WNS 26.9 ps
+  ECO func after TT: setup WNS 145.7 ps, TNS 0.0 ps, hold WNS 21.1 ps
+  ECO func after FF: setup WNS 206.2 ps, TNS 0.0 ps, hold WNS 11.6 ps
+  place3775/A                           320.00  326.87   -6.87 (VIOLATED)
+
+The whole-die route moved 15 other pins over the 320 ps slew limit at SS
+(by 0.2 to 6.9 ps), so the round ends with as many slew misses as it
+repaired, and the shift round, which repairs hold only, then found hold at
+FF of 11.6 ps and added seven hold cells. Many nets of this layout stand
+within a few ps of the slew limit once routed, although global route
+repairs slew with 10% of margin. Its hold repair (475 buffers on this
+build) comes after that slew repair and is not followed by another, which
+may load marginal nets; that has not been checked. A slew repair after the
+hold repair at global route, judged there, and one after every ECO route are
+the next changes.
