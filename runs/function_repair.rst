@@ -166,7 +166,10 @@ incremental attempt, and routed the whole die clean in its second::
 The whole-die route moved 15 other pins over the 320 ps slew limit at SS
 (by 0.2 to 6.9 ps), so the round ends with as many slew misses as it
 repaired, and the shift round, which repairs hold only, then found hold at
-FF of 11.6 ps and added seven hold cells. Many nets of this layout stand
+FF of 11.6 ps and added seven hold cells. Its incremental route stopped on
+DRT-1231 at ``u_forward.u_d_mul.out_result[26]$_DFF_P_/SI`` and it went on to
+a whole-die route of its own, so no layout of this build reached the final
+database, the views or a sign-off run while this record was written. Many nets of this layout stand
 within a few ps of the slew limit once routed, although global route
 repairs slew with 10% of margin. Its hold repair (475 buffers on this
 build) comes after that slew repair and is not followed by another, which
