@@ -164,15 +164,17 @@ incremental attempt, and routed the whole die clean in its second::
   place3775/A                           320.00  326.87   -6.87 (VIOLATED)
 
 The whole-die route moved 15 other pins over the 320 ps slew limit at SS
-(by 0.2 to 6.9 ps), so the round ends with as many slew misses as it
-repaired, and the shift round, which repairs hold only, then found hold at
+(by 0.2 to 6.9 ps). All 15 are loads of one net, ``net3779``, which
+placement's repair drives from a BUFx6f to 57 loads, and the new route gave
+it a longer wire. So the round ends with a slew miss it did not have before
+the route, and the shift round, which repairs hold only, then found hold at
 FF of 11.6 ps and added seven hold cells. Its incremental route stopped on
 DRT-1231 at ``u_forward.u_d_mul.out_result[26]$_DFF_P_/SI`` and it went on to
 a whole-die route of its own, so no layout of this build reached the final
-database, the views or a sign-off run while this record was written. Many nets of this layout stand
-within a few ps of the slew limit once routed, although global route
-repairs slew with 10% of margin. Its hold repair (475 buffers on this
-build) comes after that slew repair and is not followed by another, which
-may load marginal nets; that has not been checked. A slew repair after the
-hold repair at global route, judged there, and one after every ECO route are
-the next changes.
+database, the views or a sign-off run while this record was written.
+
+Global route repairs slew with 10% of margin, but ``_15315_`` and
+``net3779`` came out of a routed layout over the limit. A slew repair on
+the extracted wires after every ECO route, and a fanout limit for the
+high-fanout nets that placement buffers, are the next changes, each judged
+on the routed database before a whole build.

@@ -147,10 +147,11 @@ Open:
 - Global route left one net over its slew limit on the first build of the
   repaired RTL (`_15315_`, 326 ps against 320 ps at SS, extracted). The
   functional ECO round now repairs slew and capacitance on the extracted
-  wires, and did so, but its whole-die route then moved 15 other pins over
-  the limit by 0.2 to 6.9 ps, so sign-off's electrical check is expected to
-  fail on that layout. A slew repair after the hold repair at global route
-  and after every ECO route are the next changes
+  wires, and did so, but its whole-die route then moved the 57 loads of
+  one placement buffer's net (`net3779`) over the limit, 15 of them by 0.2
+  to 6.9 ps, so sign-off's electrical check is expected to fail on that
+  layout. A slew repair after every ECO route and a fanout limit for the
+  nets that placement buffers are the next changes
   ([runs/function_repair.rst](runs/function_repair.rst)).
 - The `core_clk` skew (43.7 ps) misses the 35 ps goal: the tree is balanced
   on placement estimates, and routing moved the domain means by 15 to
