@@ -33,11 +33,13 @@ $(eval $(call be_stage,5_2_route,$(FLOW_BUILD)/5_1_grt.odb,be_route))
 $(eval $(call be_stage,5_3_fill,$(FLOW_BUILD)/5_2_route.odb,be_fill))
 
 # Timing ECO on extracted parasitics, functional mode then shift
-# Each round repairs what the extracted wires miss and routes the touched
-# nets again. A round that finds nothing to repair writes its input unchanged.
-$(eval $(call be_stage,6_1_eco,$(FLOW_BUILD)/5_3_fill.odb flow/eco_checks.tcl flow/be_eco_route.tcl,be_eco,\
+# Each round repairs what the extracted wires miss, routes the whole die again
+# from its guides and swaps the Vt of drivers left over a slew limit. The
+# functional round repairs the shift mode's hold too. A round that finds
+# nothing to repair writes its input unchanged.
+$(eval $(call be_stage,6_1_eco,$(FLOW_BUILD)/5_3_fill.odb flow/eco_checks.tcl flow/be_eco_route.tcl flow/be_eco_swap.tcl,be_eco,\
   BE_MODE=func BE_ECO_INPUT=$(FLOW_BUILD)/5_3_fill.odb BE_ECO_OUTPUT=$(FLOW_BUILD)/6_1_eco.odb))
-$(eval $(call be_stage,6_2_eco,$(FLOW_BUILD)/6_1_eco.odb flow/eco_checks.tcl flow/be_eco_route.tcl,be_eco,\
+$(eval $(call be_stage,6_2_eco,$(FLOW_BUILD)/6_1_eco.odb flow/eco_checks.tcl flow/be_eco_route.tcl flow/be_eco_swap.tcl,be_eco,\
   BE_MODE=shift BE_ECO_INPUT=$(FLOW_BUILD)/6_1_eco.odb BE_ECO_OUTPUT=$(FLOW_BUILD)/6_2_eco.odb))
 
 $(eval $(call be_stage,6_final,$(FLOW_BUILD)/6_2_eco.odb,be_finish,BE_FINISH_INPUT=$(FLOW_BUILD)/6_2_eco.odb))

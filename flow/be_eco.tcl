@@ -66,8 +66,8 @@ foreach net [$block getNets] {
 # Sign-off wants +20 ps of setup at SS and +10 ps of hold at every corner.
 # A repair starts only when a slack comes within 2 ps of its target, so that
 # a layout already clear passes through unchanged, and it then works to 5 ps
-# (setup) or 3 ps (hold) above the target. Hold repair keeps setup above
-# 20 ps. The shift mode repairs hold only.
+# (setup) or 6 ps (hold) above the target. Hold repair keeps setup above
+# 20 ps. The shift round repairs hold only.
 set worst_setup [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
 set worst_hold 1e9
 foreach corner {SS TT FF} {
@@ -81,21 +81,53 @@ global_route -start_incremental
 # Global route repairs these on estimated wires, and a net can come out over
 # its limit once routed: on the repaired RTL's layout net _15315_, a NAND2x1
 # with five loads, read 326 ps of slew at SS against 320. The functional
-# round repairs such nets on the extracted wires, ahead of the timing repair.
-# Fanout does not depend on the wires, and sta::max_fanout_violation_count
-# crashes in this session (signal 11 in CheckFanouts::check), so it is left
-# to the earlier stages.
+# round therefore repairs slew on the extracted wires with the 10% margin of
+# the global-route stage, ahead of the timing repair (4 nets and 7 buffers on
+# that layout). The round's whole-die route (see below) can still put a net
+# over the limit (15 loads of a BUFx6f with 57 loads, 320.2 to 326.9 ps, on
+# that layout); flow/be_eco_route.tcl swaps the Vt of such drivers after the
+# route. Fanout does not depend on the wires, and
+# sta::max_fanout_violation_count crashes in this session (signal 11 in
+# CheckFanouts::check), so it is left to the earlier stages.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO $mode: $electrical slew and capacitance violations"
-if {$mode eq "func" && $electrical > 0} {
-  repair_design -verbose
+if {$mode eq "func"} {
+  repair_design -slew_margin 10 -verbose
 }
 
+# Timing repair
+# The whole-die route moved the worst hold at FF by up to 2.6 ps (13.0 to
+# 10.4 and to 11.6 ps on two builds), so hold is repaired to 16 ps, the
+# global-route stage's margin, which leaves the next round's 12 ps trigger
+# clear of that spread.
+set hold_target 16
 if {$mode eq "func" && $worst_setup < 22} {
   repair_timing -setup -setup_margin 25 -verbose
 }
 if {$worst_hold < 12} {
-  repair_timing -hold -hold_margin 13 -setup_margin 20 -verbose
+  repair_timing -hold -hold_margin $hold_target -setup_margin 20 -verbose
+}
+
+# Shift-mode hold in the functional round
+# Each round that repairs routes the whole die, and a second route moves the
+# functional margins again, unchecked by the shift round. The functional
+# round therefore also repairs shift-mode hold before its route. Hold checks
+# do not depend on the clock period, and the shift SDC differs from the
+# functional one in its period, its maximum port delays and the case on
+# scan_en, so moving that case to the flops' SE pins, as the shift round does
+# (time_shift_through_gates), gives the shift mode's hold paths here. The
+# shift round that follows then checks the routed result in its own SDC and
+# repairs only what is still within its trigger.
+if {$mode eq "func"} {
+  time_shift_through_gates
+  set worst_shift_hold 1e9
+  foreach corner {SS TT FF} {
+    set worst_shift_hold [expr {min($worst_shift_hold, [sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12)}]
+  }
+  puts [format "ECO %s: worst shift-mode hold %.1f ps" $mode $worst_shift_hold]
+  if {$worst_shift_hold < 12} {
+    repair_timing -hold -hold_margin $hold_target -setup_margin 20 -verbose
+  }
 }
 
 # Legalization of new and resized cells
@@ -168,128 +200,57 @@ if {[dict size $touched] == 0} {
   exit
 }
 
-# Nets of the changed cells' neighbours
-# A cell that abuts a new or resized one can lose the access that its old
-# wires used, so the nets of every cell within 0.25 um in the same row are
-# routed again too. Clock nets keep their wires.
-set rows {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {[$block getDbUnitsPerMicron] / 4}]
-set neighbour_nets 0
-dict for {name flag} $changed {
-  set box [[$block findInst $name] getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x_min x_max other
-    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
-    if {[dict exists $changed [$other getName]] || [[$other getMaster] isBlock]} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      if {![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] 1
-        incr neighbour_nets
-      }
-    }
-  }
-}
-puts "ECO $mode: [dict size $touched] nets to route again, $neighbour_nets of them beside the changed cells"
-
-# Scan-enable nets
-# Every DRT-1231 seen in these rounds (three on two layouts) was on the SE
-# pin of a flop that kept its wire, in the router's first three passes. The
-# scan_en nets are therefore routed again in every round that routes at all.
-set scan_enable_nets 0
+# Wires
+# An unchanged routed database given to detailed_route in a new session
+# stops on DRT-1231 in the router's first pass (spare_g24_flop_2/SI on the
+# repaired RTL's 5_3_fill.odb, with no cell added or moved), and destroying
+# the named nets' wires only moved the stop to other pins: four attempts in
+# a row stopped on five different pins. An incremental route therefore
+# cannot serve this layout, and every round that repairs routes the whole
+# die again from its guides, as the main route did. The touched nets lose
+# their wires ahead of the incremental global route, which gives them new
+# guides; every other signal net, clock nets too, keeps its guide and loses
+# its wire after it.
 foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] && ![is_spare [$iterm getInst]]} {
-      dict set touched [$net getName] 1
-      incr scan_enable_nets
-      break
-    }
-  }
-}
-puts "ECO $mode: $scan_enable_nets scan-enable nets routed again, [dict size $touched] nets in all"
-
-# Wires of the touched nets
-set wire_entries {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  if {[dict exists $touched [$net getName]]} {
-    odb::dbWire_destroy $wire
-  } else {
-    dict set wire_entries [$net getName] [$wire count]
+  if {[dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+set wire_entries [dict create]
+puts "ECO $mode: $destroyed more signal wires destroyed, the whole die is routed again from its guides"
 write_db $scratch_dir/eco_${mode}_placed.odb
 
-# Detailed route, each attempt in a session of its own
-# Nets that keep their wires stay fixed through the router's first three
-# passes, each a pass over the whole die. A later pass can stop on DRT-1231
-# for a pin of an untouched net that it has ripped up, since the incremental
-# route computes access points only for the pins of the nets it was given.
-# Destroying the named nets' wires and routing again only moved the stop to
-# other pins: four attempts in a row stopped on five different pins (the
-# build of runs/function_repair.rst). A second attempt therefore destroys
-# every signal wire and routes the whole die again from its guides, as the
-# main route did. A route continued in the session of a stopped one stalled
-# (7,355 markers down to 1,652 on the first 1.1 build), so every attempt runs
-# flow/be_eco_route.tcl in a new OpenROAD session, from the database and the
-# cell and wire lists written here, and that session writes the output.
+# Detailed route in a session of its own
+# A route continued in the session that repaired stalled (7,355 markers down
+# to 1,652 on the first 1.1 build), so the route runs flow/be_eco_route.tcl
+# in a new OpenROAD session, from the database and the cell and net lists
+# written here, and that session writes the output.
 set placed $scratch_dir/eco_${mode}_placed.odb
 set state $scratch_dir/eco_${mode}_state.tcl
-set route_log $scratch_dir/eco_${mode}_route.log
 set ::env(BE_ECO_ROUTE_INPUT) $placed
 set ::env(BE_ECO_STATE) $state
 file delete -force $output
-set attempts 0
-while {1} {
-  incr attempts
-  write_db $placed
-  set file [open $state w]
-  foreach name {cells_before changed wire_entries touched} {
-    puts $file [list set $name [set $name]]
-  }
-  close $file
-  file delete -force $route_log
-  puts "ECO $mode: route attempt $attempts in a new session"
-  set failed [catch {
-    exec openroad -no_init -exit -threads $::env(NUM_CORES) $flow_dir/be_eco_route.tcl >@ stdout 2>@ stderr
-  } message]
-  if {!$failed} break
-  if {![file readable $route_log]} {
-    error "ECO $mode route session: $message, before its detailed route"
-  }
-  set log [open $route_log]
-  set text [read $log]
-  close $log
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempts >= 2 || [llength $pins] == 0} {
-    error "ECO $mode route session: $message"
-  }
-  foreach {match pin} $pins {
-    puts "ECO $mode: DRT-1231 on [string map {\\ {}} $pin], route again with every signal wire destroyed"
-  }
-
-  # Every signal net routed again
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] 1
-      incr destroyed
-    }
-  }
-  set wire_entries [dict create]
-  puts "ECO $mode: $destroyed signal wires destroyed, the whole die routed again from its guides (attempt [expr {$attempts + 1}])"
+set file [open $state w]
+foreach name {cells_before changed wire_entries touched} {
+  puts $file [list set $name [set $name]]
+}
+close $file
+puts "ECO $mode: route in a new session"
+if {[catch {
+  exec openroad -no_init -exit -threads $::env(NUM_CORES) $flow_dir/be_eco_route.tcl >@ stdout 2>@ stderr
+} message]} {
+  error "ECO $mode route session: $message"
 }
 if {![file isfile $output]} {
   error "ECO $mode: the route session ended without writing $output"
 }
-puts "ECO $mode: routed and written in attempt $attempts"
+puts "ECO $mode: routed and written"

@@ -32,14 +32,7 @@ if {$markers > 0} {
   utl::error FLW 1 "ECO $mode left $markers router markers, see $scratch_dir/eco_${mode}_routed.odb"
 }
 
-set rerouted 0
-dict for {name entries} $wire_entries {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [$wire count] != $entries} {
-    incr rerouted
-  }
-}
-puts "ECO $mode: [dict size $touched] touched nets routed, $rerouted other nets whose wires changed"
+puts "ECO $mode: [dict size $touched] touched nets and every other signal net routed"
 
 # Fill and supplies
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -67,3 +60,68 @@ foreach corner {SS TT FF} {
 }
 report_slack "ECO $mode after"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Slew and capacitance left by the route
+# The route can still put a net over its limit, and a new route would move
+# others. A cell's Vt flavours share its footprint, pins and metal in this
+# library (the LEF macros differ only in their implant layers), so such a
+# net's driver is swapped to the fastest flavour with no wire changed, and the
+# extracted parasitics stay valid. The swaps are applied to the written
+# database by flow/be_eco_swap.tcl, since the extraction here has rewritten
+# the wires of this session's copy.
+proc violating_pins {} {
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "violation line not understood: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+set swaps {}
+set pins [violating_pins]
+foreach pin $pins {
+  set split [string last / $pin]
+  if {$split < 0} {
+    puts "ECO $mode: port $pin over its limit"
+    continue
+  }
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO $mode: violating pin $pin is not on a cell of the block"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    puts "ECO $mode: $pin over its limit, driven by no cell"
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} {
+    puts "ECO $mode: $pin over its limit, driver [$driver getName] ($master) has no Vt flavour"
+    continue
+  }
+  if {$flavour eq "SL" || [dict exists $swaps [$driver getName]]} continue
+  $driver swapMaster [[ord::get_db] findMaster ${base}SL]
+  dict set swaps [$driver getName] ${base}SL
+  puts "ECO $mode: $pin over its limit, driver [$driver getName] $master to ${base}SL"
+}
+if {[dict size $swaps] > 0} {
+  set file [open $scratch_dir/eco_${mode}_swaps.tcl w]
+  puts $file [list set swaps $swaps]
+  close $file
+  set ::env(BE_ECO_SWAPS) $scratch_dir/eco_${mode}_swaps.tcl
+  exec openroad -no_init -exit -threads 1 $flow_dir/be_eco_swap.tcl >@ stdout 2>@ stderr
+  report_slack "ECO $mode after the Vt swaps"
+}
+set left [llength [violating_pins]]
+puts "ECO $mode: [llength $pins] pins over a slew or capacitance limit after the route, [dict size $swaps] drivers swapped, $left pins left"
+report_check_types -max_slew -max_capacitance -violators

@@ -8,11 +8,6 @@ import sys
 UNMATCHED = re.compile(r"\[WARNING (STA-\d+)\] .*(not found|no valid objects|matched no)")
 ERROR = re.compile(r"\[ERROR [A-Z]+-\d+\]")
 
-# The ECO stage routes again after DRT-1231 with the pin's net unrouted, and
-# says so. Such an error counts only when no recovery line names its pin.
-ACCESS = re.compile(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point")
-RECOVERED = re.compile(r"DRT-1231 on (\S+), route again")
-
 
 def main(paths):
     if not paths:
@@ -26,11 +21,7 @@ def main(paths):
         except OSError as error:
             print(f"check_log: {error}")
             return 1
-        recovered = {match.group(1) for line in lines for match in [RECOVERED.search(line)] if match}
         for number, line in enumerate(lines, 1):
-            access = ACCESS.search(line)
-            if access and access.group(1).replace("\\", "") in recovered:
-                continue
             if UNMATCHED.search(line) or ERROR.search(line):
                 print(f"{path}:{number}: {line.rstrip()}")
                 failures += 1
