@@ -150,7 +150,10 @@ the worst FF paths lost 4.4 ps from the global-route estimate to the
 extracted wires, so 16 ps leaves about 11.6 ps. The ECO rounds after fill
 (``flow/be_eco.tcl``, functional and then shift) read the extracted wires.
 Each starts a hold repair when the worst hold at any corner is below 12 ps,
-and repairs to 13 ps while keeping 20 ps of setup. The functional round also
+and repairs to 16 ps while keeping 20 ps of setup, since the round then
+routes the whole die again, and on the repaired RTL's first build that
+route took FF hold from the repair's 13 ps to 11.6 ps. The functional round
+repairs the shift mode's hold the same way before its route, and also
 starts a setup repair when the worst setup at SS is below 22 ps, and repairs
 to 25 ps. A layout at least 2 ps clear of the 10 ps of hold and 20 ps of
 setup at SS that sign-off asks for therefore passes through unchanged.

@@ -321,17 +321,23 @@ both modes on the release 1.1 layout (:doc:`../runs/release_1.1`; 1.0:
 +23.6, +22.2 and +12.4 ps). The flow repairs hold to 15 ps on
 placement estimates and 16 ps on routed estimates. Two ECO rounds after fill
 (functional, then shift) then time the extracted wires. Each starts a hold
-repair when the worst hold at any corner is below 12 ps and works to 13 ps
+repair when the worst hold at any corner is below 12 ps and works to 16 ps
 while keeping 20 ps of setup. The functional round also starts a setup
 repair when the worst setup at SS is below 22 ps and works to 25 ps. In the
 clean build of 1.0 the functional round read 11.2 ps of setup and 11.0 ps
 of hold and repaired both (:doc:`../runs/release_reproduction` lists the
 lines). In the release 1.1 build it read 41.0 ps of setup and 2.6 ps of hold
 at FF and repaired hold with 19 cells. In both the shift round found
-nothing to repair. The functional round also repairs slew, capacitance
-and fanout on the extracted wires. Each route attempt of a round runs in an
-OpenROAD session of its own, and if the incremental attempt stops on
-DRT-1231 the next routes the whole die again from its guides.
+nothing to repair (both with the stage as it was then: hold to 13 ps, an
+incremental route). The functional round now also repairs slew and
+capacitance on the extracted wires with a 10% slew margin, and repairs the
+shift mode's hold to 16 ps before its route, so that the shift round, which
+checks the routed result in its own SDC, normally finds nothing to repair.
+A round that repairs routes the whole die again from its guides in an
+OpenROAD session of its own, since an unchanged routed database stops the
+incremental route on DRT-1231, and then swaps any driver still over a slew
+or capacitance limit to the SLVT cell of the same footprint, which changes
+no wire.
 :doc:`constraints` derives these margins.
 
 Each ECO round stops if the router leaves markers, if a cell that should

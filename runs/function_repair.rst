@@ -174,7 +174,57 @@ a whole-die route of its own, so no layout of this build reached the final
 database, the views or a sign-off run while this record was written.
 
 Global route repairs slew with 10% of margin, but ``_15315_`` and
-``net3779`` came out of a routed layout over the limit. A slew repair on
-the extracted wires after every ECO route, and a fanout limit for the
-high-fanout nets that placement buffers, are the next changes, each judged
-on the routed database before a whole build.
+``net3779`` came out of a routed layout over the limit.
+
+The ECO stage on this build's routed database
+-------------------------------------------------
+
+Three probes on the build's ``5_3_fill.odb`` decided the next form of the
+stage, each in an OpenROAD session of its own at four or eight threads:
+
+- ``detailed_route`` on the unchanged database, no cell added, moved or
+  extracted, read 585 violations in its first pass and stopped on
+  ``[ERROR DRT-1231] Pin spare_g24_flop_2/SI does not have access point``,
+  the pin of the stage's first attempt. Pin access itself reported
+  ``#stdCellPinNoAp = 0``. So the stop does not come from the repair or
+  from the wires put back after extraction, and no incremental route of
+  this layout gets past it.
+- ``repair_design -slew_margin 10`` on the extracted wires of that database
+  found 4 nets within 10% of the limit and added 7 buffers.
+- On the ``6_1_eco.odb`` of the run above (15 pins of ``net3779`` over the
+  limit), swapping the net's driver ``place3780`` from
+  ``BUFx6f_ASAP7_75t_L`` to ``BUFx6f_ASAP7_75t_SL``, a cell with the same
+  footprint, pins and metal, left no pin over the limit on the same
+  extracted wires.
+
+The stage was changed accordingly (``77a23a8``): a round that repairs
+routes the whole die again from its guides with no incremental attempt;
+the functional round repairs slew with a 10% margin, hold to 16 ps in
+place of 13 ps, since the whole-die route had taken 13 ps to 10.4 and
+11.6 ps, and the shift mode's hold too, by moving the case on ``scan_en``
+to the flops' SE pins in the same session; after the route each round
+swaps any driver still over a slew or capacitance limit to its SLVT cell
+and writes the swap into the routed database (``flow/be_eco_swap.tcl``).
+``flow/check_log.py`` no longer passes any DRT-1231. The stage ran from the
+same ``5_3_fill.odb``, the earlier stages unchanged::
+
+  ECO func: 5 slew and capacitance violations
+  [INFO RSZ-0038] Inserted 7 buffers in 4 nets.
+  [INFO RSZ-0032] Inserted 712 hold buffers.
+  ECO func: worst shift-mode hold 16.0 ps
+  ECO func: 719 cells new, 0 resized or moved, 0 removed, 1397 nets to route again
+  ECO func detailed route DRC markers: 0
+  ECO func after SS: setup WNS 32.7 ps, TNS 0.0 ps, hold WNS 33.6 ps
+  ECO func after TT: setup WNS 144.5 ps, TNS 0.0 ps, hold WNS 23.3 ps
+  ECO func after FF: setup WNS 205.5 ps, TNS 0.0 ps, hold WNS 13.0 ps
+  ECO func: 0 pins over a slew or capacitance limit after the route, 0 drivers swapped, 0 pins left
+  ECO shift before FF: setup WNS 1081.8 ps, TNS 0.0 ps, hold WNS 13.0 ps
+  ECO shift: no repair needed
+
+The functional round took 26 minutes at 8 threads, 19.9 of them in the
+route (seven passes, 16,557 violations to 0), and the shift round one
+minute. The route took FF hold from 16 to 13.0 ps, a loss of 3 ps where
+the two earlier whole-die routes lost 2.6 and 1.4 ps. The 712 hold buffers
+are plain buffers: the round uses ``repair_timing -hold`` with the
+platform's buffers, not the HB delay cells of the earlier stages.
+
