@@ -184,9 +184,10 @@ M7 straps           0.544 um, 0.16 um apart, pairs every 10.8 um, vertical,
 =================== ======================================================
 
 On the workload run of the testbench, at TT and the signed-off period, the
-block draws 96.30 mW, of which 78.67 mW in the twelve SRAM macros, and the
+block draws 96.33 mW, of which 78.67 mW in the twelve SRAM macros, and the
 static drop is 0.92% (6.41 mV) on the worse rail, against 3% allowed
-(release 1.1, :doc:`../runs/release_1.1`; 1.0 drew 97.01 mW). Sign-off takes the macro powers
+(the repaired RTL's layout, :doc:`../runs/function_repair`; release 1.1
+drew 96.30 mW and 1.0 97.01 mW). Sign-off takes the macro powers
 from the specification (3.5 mW for each ``fakeram_256x64`` and 2.5 mW for
 each ``fakeregfile_128x64``) scaled by the workload's activity, and feeds the
 grid at every M7 strap. Both figures are estimates.
@@ -210,29 +211,30 @@ delay, which is also the reference of every port budget.
 
 The hand-off SDCs list, at their top, the register whose clock arrival
 stands for the mean and its late and early arrival. In the functional
-SDCs of release 1.1 (``views/README.rst``) these are, with release 1.0's
-for a top that was balanced to it:
+SDCs of the repaired RTL's layout (``views/README.rst``) these are, with
+release 1.1's for a top that was balanced to it:
 
 ======= ================================ ================================ ================================
-corner  ``core_clk`` 1.1, late / early   ``core_clk`` 1.0, late / early   ``apb_clk`` 1.1, late / early
+corner  ``core_clk`` now, late / early   ``core_clk`` 1.1, late / early   ``apb_clk`` now, late / early
 ======= ================================ ================================ ================================
-SS      335.8 / 289.5 ps                 343.4 / 297.5 ps                 92.1 / 78.6 ps
-TT      247.1 / 213.9 ps                 253.0 / 219.6 ps                 66.1 / 56.9 ps
-FF      198.2 / 171.5 ps                 201.7 / 178.4 ps                 51.8 / 44.8 ps
+SS      324.7 / 282.0 ps                 335.8 / 289.5 ps                 97.3 / 83.4 ps
+TT      239.9 / 206.8 ps                 247.1 / 213.9 ps                 69.8 / 60.1 ps
+FF      190.9 / 166.4 ps                 198.2 / 171.5 ps                 54.9 / 47.3 ps
 ======= ================================ ================================ ================================
 
 The timing models carry the clock insertion over all ``core_clk`` clock
-pins, SRAM pins included: early / late 259.8 / 359.3 ps at SS, 192.5 /
-265.1 ps at TT and 154.7 / 213.3 ps at FF (1.0: 267.3 / 377.5, 198.3 /
-277.2 and 160.6 / 222.1 ps).
+pins, SRAM pins included, at the hand-off SDC's clock drive: early / late
+243.2 / 347.4 ps at SS, 180.3 / 254.8 ps at TT and 145.5 / 205.1 ps at FF
+(1.1: 259.8 / 359.3, 192.5 / 265.1 and 154.7 / 213.3 ps).
 
-Sign-off read a mean ``core_clk`` latency of 312.6 ps at SS, a skew of
-43.7 ps and a clock-pin slew of 46.7 ps at TT, with every port register
-within 20.8 ps of the mean (30 ps allowed), on the release 1.1 layout
-(1.0: 320.4 ps, 52.3 ps, 46.4 ps and 21.1 ps). A top balanced to 1.0's
-arrivals sees 1.1's registers 3.5 to 7.9 ps earlier and loses that much
-from the port budgets: it balances its own registers to 1.1's arrivals
-instead, and then keeps the port budgets as stated.
+Sign-off read a mean ``core_clk`` latency at the port registers of 303.3 ps
+at SS and a clock-pin slew of 46.4 ps at TT, with every port register
+within 21.2 ps of the mean (30 ps allowed), on the repaired RTL's layout
+(1.1: 312.6 ps, 46.7 ps and 20.8 ps; its skew was 43.7 ps, and this
+sign-off version reports none). A top balanced to 1.1's arrivals sees this
+layout's registers 5.1 to 11.1 ps earlier and loses that much from the port
+budgets: it balances its own registers to these arrivals instead, and then
+keeps the port budgets as stated.
 
 The SDC allows 35 ps of setup and 8 ps of hold uncertainty on each clock,
 with 5% OCV derates on every cell and net (10% on the SRAM cells, which
@@ -316,9 +318,9 @@ The chip's flat timing reads hold inside a block a few picoseconds worse
 than the block timed alone. The block therefore leaves at least 10 ps of
 internal hold slack at every corner in both modes after extraction.
 
-Sign-off read hold slack of +26.5, +20.6 and +13.0 ps at SS, TT and FF in
-both modes on the release 1.1 layout (:doc:`../runs/release_1.1`; 1.0:
-+23.6, +22.2 and +12.4 ps). The flow repairs hold to 15 ps on
+Sign-off read hold slack of +33.6, +23.3 and +13.0 ps at SS, TT and FF in
+both modes on the repaired RTL's layout (:doc:`../runs/function_repair`;
+release 1.1: +26.5, +20.6 and +13.0 ps; 1.0: +23.6, +22.2 and +12.4 ps). The flow repairs hold to 15 ps on
 placement estimates and 16 ps on routed estimates. Two ECO rounds after fill
 (functional, then shift) then time the extracted wires. Each starts a hold
 repair when the worst hold at any corner is below 12 ps and works to 16 ps
@@ -327,9 +329,11 @@ repair when the worst setup at SS is below 22 ps and works to 25 ps. In the
 clean build of 1.0 the functional round read 11.2 ps of setup and 11.0 ps
 of hold and repaired both (:doc:`../runs/release_reproduction` lists the
 lines). In the release 1.1 build it read 41.0 ps of setup and 2.6 ps of hold
-at FF and repaired hold with 19 cells. In both the shift round found
-nothing to repair (both with the stage as it was then: hold to 13 ps, an
-incremental route). The functional round now also repairs slew and
+at FF and repaired hold with 19 cells; in the repaired RTL's build it read
+31.7 ps of setup and 10.9 ps of hold, repaired slew on 4 nets and hold
+with 712 cells, and routed the whole die to 13.0 ps at FF. In all three
+the shift round found nothing to repair (in the first two with the stage as it was then: hold
+to 13 ps, an incremental route). The functional round now also repairs slew and
 capacitance on the extracted wires with a 10% slew margin, and repairs the
 shift mode's hold to 16 ps before its route, so that the shift round, which
 checks the routed result in its own SDC, normally finds nothing to repair.

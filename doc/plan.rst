@@ -358,14 +358,16 @@ estimate, because the macros have a typical-only view).
 
 On the release 1.1 layout (``runs/release_1.1.rst``) sign-off read a
 ``core_clk`` skew of 43.7 ps at SS and a mean latency of 312.6 ps (1.0:
-52.3 and 320.4 ps). The clock insertion over all ``core_clk`` clock pins,
-early / late, is 259.8 / 359.3 ps at SS, 192.5 / 265.1 ps at TT and 154.7 /
-213.3 ps at FF. The functional hand-off SDCs place the port delays against
-reference arrivals, late / early, of 335.8 / 289.5 ps at SS, 247.1 / 213.9
-ps at TT and 198.2 / 171.5 ps at FF (1.0: 343.4 / 297.5, 253.0 / 219.6 and
-201.7 / 178.4 ps); ``views/README.rst`` lists both modes. A top balanced to
-1.0's arrivals would lose 3.5 to 7.9 ps of its port budgets, so it balances
-to these.
+52.3 and 320.4 ps). On the repaired RTL's layout
+(``runs/function_repair.rst``) it read a mean latency at the port registers
+of 303.3 ps, and its version reports no skew. The clock insertion over all
+``core_clk`` clock pins, early / late, is 243.2 / 347.4 ps at SS, 180.3 /
+254.8 ps at TT and 145.5 / 205.1 ps at FF there. The functional hand-off
+SDCs place the port delays against reference arrivals, late / early, of
+324.7 / 282.0 ps at SS, 239.9 / 206.8 ps at TT and 190.9 / 166.4 ps at FF
+(1.1: 335.8 / 289.5, 247.1 / 213.9 and 198.2 / 171.5 ps);
+``views/README.rst`` lists both modes. A top balanced to 1.1's arrivals
+would lose 5.1 to 11.1 ps of its port budgets, so it balances to these.
 
 The skew at SS is budgeted before a build as twice the balance tolerance,
 plus the largest spread inside one domain, plus twice the largest error of a

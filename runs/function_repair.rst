@@ -228,3 +228,54 @@ the two earlier whole-die routes lost 2.6 and 1.4 ps. The 712 hold buffers
 are plain buffers: the round uses ``repair_timing -hold`` with the
 platform's buffers, not the HB delay cells of the earlier stages.
 
+
+Final database, views and sign-off
+----------------------------------
+
+From the ECO stage's output the same clone built the final database, GDS
+and reports (3 minutes), the views, hand-off SDCs, timing models and their
+checks (17.3 minutes, about 4.4 a corner for the models) and the project's
+layout checks, all at 8 threads, with every check passing::
+
+  PASS: 16 chains, 7276 flops, every pattern shifted through
+  PASS: nothing above M7, grid within 30% of M6,M7 tracks
+  PASS: SLVT share 16.3% of at most 32%
+  SPARES PASS
+
+``make views-commit`` copied the views into the tree (the abstract came out
+byte for byte the same, the models and hand-off SDCs changed), and
+``signoff run signoff/elara_adi.toml -j 8 --record`` on that build, with
+``signoff/pending`` empty, took 13.5 minutes::
+
+  SIGNOFF PASS elara_adi: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its figures, from the run's ``report.json`` and the flow's reports
+(power, IR drop and every SRAM path rest on the macros' typical-only
+models and are estimates):
+
+=================================== ======================= =======================
+figure                              release 1.1             repaired RTL
+=================================== ======================= =======================
+setup SS / TT / FF (``func``)       +40.0 / +145.8 / +204.2 +36.7 / +146.0 / +206.9
+hold SS / TT / FF (both modes)      +26.5 / +20.6 / +13.0   +33.6 / +23.3 / +13.0
+port registers from the mean, SS    20.8 ps                 21.2 ps
+``core_clk`` mean latency, SS       312.6 ps                303.3 ps
+clock-pin slew at TT                46.7 ps                 46.4 ps
+worst data slew at SS               .                       303.3 ps (limit 320)
+hold-repair cells, final            2,208                   2,914
+standard cells (spares included)    53,204                  55,662 (1,822 spares)
+cell area                           7,417.6 um2             7,641.6 um2
+wire length                         351,589 um              355,140 um
+power at TT on the workload         96.30 mW                96.33 mW
+of it outside the macros            17.64 mW                17.66 mW
+static IR drop                      0.92% (6.41 mV)         0.92% (6.41 mV)
+SLVT share                          17.6%                   16.3%
+=================================== ======================= =======================
+
+The worst setup path at SS runs from ``out_ready`` to
+``u_corner_turn.u_fifo.read_pointer[4]``, and the worst hold at FF ends at
+the scan input of ``u_line_buffer.gen_seed_half[1].gen_seed[8].seed_q[6]``.
+The 712 hold cells of the ECO round all serve register-to-register paths
+(``scripts/hold_cells.py``), where the main flow's 2,202 HB cells serve
+mostly the scan paths. This sign-off version reports no ``core_clk`` skew,
+so none is given for this layout.

@@ -9,22 +9,28 @@ about 50,000 placed cells, four line-buffer and eight corner-turn SRAM macros.
 
 ![routed layout](runs/final.png)
 
-*Routed layout of release 1.1 (run [release_1.1](runs/release_1.1.rst)),
+*Routed layout of the repaired RTL (run [function_repair](runs/function_repair.rst)),
 drawn from its GDS by `flow/route_image.py`: signal routing on M3 to M7 in
 blue, macros green, M6 straps purple, M7 straps red.*
 
-**Status: release 1.1 is signed off; the repaired RTL of this commit is not
-yet.** This commit's RTL carries the repair of three faults in the flush
-handshake and the two resets ([runs/function_repair.rst](runs/function_repair.rst);
-`doc/design_review.rst`, FR-1 to FR-6), the one RTL change since the freeze
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Its testbench, coverage and
-mutant checks pass, but its layout has not been built through sign-off:
-the first build of it stopped in the ECO stage, which now routes the whole
-die again when its incremental route stops on DRT-1231 and repairs slew on
-the extracted wires. `signoff/pending` lists what stays open until that
-layout is recorded.
+**Status: the layout of this commit's repaired RTL is signed off.** The RTL
+carries the repair of three faults in the flush handshake and the two
+resets ([runs/function_repair.rst](runs/function_repair.rst);
+`doc/design_review.rst`, FR-1 to FR-6), the one RTL change since the
+freeze ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Its layout was built
+at 8 threads and closed through the ECO stage, which now routes the whole
+die again in a round that repairs and swaps the Vt of any driver left over
+a slew limit; `signoff run signoff/elara_adi.toml -j 8 --record` gave
+`SIGNOFF PASS` in both modes at SS, TT and FF, 30 checks passed, with
+nothing pending, and the hand-off views and `runs/signoff.csv` are that
+build's. Against release 1.1 it reads setup +36.7 ps at SS in place of
++40.0 ps and the same +13.0 ps of hold at FF, with 2,914 hold-repair cells in
+place of 2,208 (712 of them from the functional ECO round), and its clock
+arrives 7.2 to 11.1 ps earlier at the hand-off SDCs' reference registers, so
+a top balanced to 1.1 balances again to these figures
+([views/README.rst](views/README.rst)).
 
-**Release 1.1** is the last signed-off release: the clock tree and hold
+**Release 1.1** is the last release: the clock tree and hold
 repair of [runs/clock_tree_trials.rst](runs/clock_tree_trials.rst), built in
 one empty build folder at 8 threads (its ECO stage run from a later commit
 that changed only that stage) and closed through the ECO round, with
@@ -79,48 +85,44 @@ typical-only models and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz (1.25 ns) at SS with OCV | setup +40.0 ps at SS, +145.8 at TT, +204.2 at FF | [release_1.1](runs/release_1.1.rst) |
-| hold inside the block | at least +10 ps at every corner, both modes | +26.5 / +20.6 / +13.0 ps at SS / TT / FF | release_1.1 |
-| setup margin at SS | at least +20 ps | +40.0 ps | release_1.1 |
-| setup / hold uncertainty | 35 / 8 ps | in the SDC, `sdc` passes | release_1.1 |
-| port budgets | ingress 560 ps, router 810 ps, APB 4 ns | in the SDC, `sdc` passes; port registers within 20.8 ps of the mean | release_1.1 |
-| throughput | 1 point per cycle | 1.0000 (bench `workload`), and at B = 8 and 16 (`scripts/batch_lines.py`) | release_1.1 |
-| placed cells | about 50,000 | 53,204 placed instances, 7,417.6 um2 of cells, utilization 52.5% | release_1.1 |
-| outline | about 1.6:1 | die 203.850 x 127.440 um (25,979 um2), 1.600 | release_1.1 |
-| SLVT share | at most 32% | 17.6% (`scripts/slvt_share.py`) | release_1.1 |
-| grid on M6 / M7 tracks | at most 30% | 10.8% / 10.0% (`scripts/check_layers.py`) | release_1.1 |
-| nothing above M7 | no shape, pin or via | none in the GDS and DEF | release_1.1 |
-| static IR drop | at most 3% per rail | 0.92% (6.41 mV), estimate | release_1.1 |
-| power | (reported) | 96.30 mW at TT on the workload, 78.67 mW of it in the macros, estimate | release_1.1 |
-| DRC, LVS, routing | clean | pass | release_1.1 |
-| clock slew | at most 60 ps at TT | 46.7 ps | release_1.1 |
-| clock skew, latency | (1.1 goal: skew at most 35 ps) | 43.7 ps skew, 312.6 ps mean latency at SS | release_1.1 |
-| hold-repair cells | (1.1 goal: at most 2,600) | 2,208 (`scripts/hold_cells.py`) | release_1.1 |
-| scan | 16 chains, shift through every chain | 7,273 flops shifted on the final netlist (`scripts/scan_shift.py`) | release_1.1 |
-| hand-off views | GDS, LEF, Liberty, SDC | each passes its own check (`make views-check`); a top reading the late and early models reads every port figure within 0.003 ps; the committed ones equal the built ones (`rebuilt`) | release_1.1 |
-| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 passed with `--release` | release_1.1 |
-| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | release_1.1 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved equal ([doc/verification.rst](doc/verification.rst)) | release_1.1 |
+| core clock | 800 MHz (1.25 ns) at SS with OCV | setup +36.7 ps at SS, +146.0 at TT, +206.9 at FF | [function_repair](runs/function_repair.rst) |
+| hold inside the block | at least +10 ps at every corner, both modes | +33.6 / +23.3 / +13.0 ps at SS / TT / FF | function_repair |
+| setup margin at SS | at least +20 ps | +36.7 ps | function_repair |
+| setup / hold uncertainty | 35 / 8 ps | in the SDC, `sdc` passes | function_repair |
+| port budgets | ingress 560 ps, router 810 ps, APB 4 ns | in the SDC, `sdc` passes; port registers within 21.2 ps of the mean | function_repair |
+| throughput | 1 point per cycle | 1.0000 (bench `workload`), and at B = 8 and 16 (`scripts/batch_lines.py`) | function_repair |
+| placed cells | about 50,000 | 55,662 standard cells, 1,822 of them spares, so 53,840 of the function; 7,641.6 um2 of cells, utilization 53.4% | function_repair |
+| outline | about 1.6:1 | die 203.850 x 127.440 um (25,979 um2), 1.600 | function_repair |
+| SLVT share | at most 32% | 16.3% (`scripts/slvt_share.py`) | function_repair |
+| grid on M6 / M7 tracks | at most 30% | 10.8% / 10.0% (`scripts/check_layers.py`) | function_repair |
+| nothing above M7 | no shape, pin or via | none in the GDS and DEF | function_repair |
+| static IR drop | at most 3% per rail | 0.92% (6.41 mV), estimate | function_repair |
+| power | (reported) | 96.33 mW at TT on the workload, 78.67 mW of it in the macros, estimate | function_repair |
+| DRC, LVS, routing | clean | pass | function_repair |
+| clock slew | at most 60 ps at TT | 46.4 ps | function_repair |
+| clock latency | (reported) | 303.3 ps mean latency of the `core_clk` port registers at SS (this sign-off version reports no skew figure; release 1.1: 43.7 ps) | function_repair |
+| hold-repair cells | (1.1 goal: at most 2,600) | 2,914 (`scripts/hold_cells.py`): 2,202 HB4xp67 from the main flow, 712 BUFx2 from the functional ECO round | function_repair |
+| scan | 16 chains, shift through every chain | 7,276 flops shifted on the final netlist (`scripts/scan_shift.py`) | function_repair |
+| hand-off views | GDS, LEF, Liberty, SDC | each passes its own check (`make views-check`); the late and early models read every figure within +0.007 ps optimistic and 5.2 ps pessimistic; the committed ones equal the built ones (`rebuilt`) | function_repair |
+| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed with `--record` | function_repair |
+| coverage | 90% lines and branches | 99.5% lines, 99.3% branches | function_repair |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved equal ([doc/verification.rst](doc/verification.rst)) | function_repair |
 
 ## What is closed and what is open
 
-Closed: release 1.1's sign-off and release run at the pinned thread
-counts; stages rebuilt by content; at least 10 ps of hold inside the block
-at every corner; the ECO stage in the chain, each route attempt in an
-OpenROAD session of its own; the hand-off views, each with its own check;
-the ECO stage's own checks, each seen to fail on a bad input
-(`tests/eco/run.sh`); the componentwise accuracy check; equivalence proofs
-for the four mutant survivors, the forward stage gate reset at every stage
-of the pipe (`make equiv`); on this commit's repaired RTL, the testbench,
-coverage (99.49% of lines, 99.29% of branches) and mutants (29 of 30, 20 of
-20 in control).
+Closed: the repaired RTL's layout, signed off in both modes with nothing
+pending (`--record`); release 1.1's sign-off and release run at the pinned
+thread counts; stages rebuilt by content; at least 10 ps of hold inside the
+block at every corner; the ECO stage in the chain, its route in an OpenROAD
+session of its own; the hand-off views, each with its own check; the ECO
+stage's own checks, each seen to fail on a bad input (`tests/eco/run.sh`);
+the componentwise accuracy check; equivalence proofs for the four mutant
+survivors, the forward stage gate reset at every stage of the pipe (`make
+equiv`); on the repaired RTL, the testbench, coverage (99.49% of lines,
+99.29% of branches) and mutants (29 of 30, 20 of 20 in control).
 
 Open:
 
-- The layout of the repaired RTL is not signed off. `signoff/pending`
-  holds `rebuilt` and `record`, since the committed views and
-  `runs/signoff.csv` are release 1.1's, and any other check that its first
-  whole build fails will join them.
 - The main flow does not clear the ECO stage's triggers: hold at the SRAM
   inputs and at the chain hops between clock domains loses up to 27.0 and
   18.9 ps from the global-route estimate to the extracted wires
@@ -137,25 +139,27 @@ Open:
   (`doc/design_review.rst`, ER-1 to ER-10). The first 1.2 build, on the
   platform's values, read 11.7 ps of hold at FF against the ECO stage's 12 ps
   trigger; every build so far needed the functional ECO round.
-- The ECO stage's incremental route stops on DRT-1231 on pins of nets it
-  was not given: on both 1.1 builds at `u_forward.r0_tag[4]` `SI`, and on
-  the first build of the repaired RTL in four attempts in a row, each on
-  other pins. Since then one stopped attempt is followed by a route of the
-  whole die from its guides (about 30 minutes at 8 threads), which changes
-  every wire after the repair: on that build FF hold went from the
-  repair's 13 ps to 10.4 ps.
-- Global route left one net over its slew limit on the first build of the
-  repaired RTL (`_15315_`, 326 ps against 320 ps at SS, extracted). The
-  functional ECO round now repairs slew and capacitance on the extracted
-  wires, and did so, but its whole-die route then moved the 57 loads of
-  one placement buffer's net (`net3779`) over the limit, 15 of them by 0.2
-  to 6.9 ps, so sign-off's electrical check is expected to fail on that
-  layout. A slew repair after every ECO route and a fanout limit for the
-  nets that placement buffers are the next changes
-  ([runs/function_repair.rst](runs/function_repair.rst)).
-- The `core_clk` skew (43.7 ps) misses the 35 ps goal: the tree is balanced
-  on placement estimates, and routing moved the domain means by 15 to
-  41 ps unevenly. The power (96.30 mW) misses the 96.1 mW goal by 0.2 mW.
+- OpenROAD's detailed router cannot route this layout incrementally: given
+  the routed database unchanged in a new session, it stops on DRT-1231 in
+  its first pass (`spare_g24_flop_2/SI`), and destroying the named nets'
+  wires only moves the stop. A round of the ECO stage that repairs
+  therefore routes the whole die again from its guides (about 20 minutes
+  at 8 threads), which moves every wire after the repair: on the signed-off
+  build FF hold went from the repair's 16 ps to 13.0 ps, and the two
+  earlier whole-die routes lost 2.6 and 1.4 ps. The stage repairs hold to
+  16 ps to cover that, which cost 712 hold buffers, plain BUFx2 where the
+  earlier stages use HB delay cells.
+- A route can leave a net over its slew limit that global route's 10%
+  margin had covered (`_15315_` after the main route, `net3779` after a
+  whole-die ECO route, both on earlier runs of this RTL). The ECO stage now
+  repairs slew with the same margin on the extracted wires and swaps the Vt
+  of any driver still over a limit after its route; on the signed-off
+  build no pin was over (worst 303.3 ps against 320 ps at SS).
+- Release 1.1's `core_clk` skew (43.7 ps) missed its 35 ps goal: the tree
+  is balanced on placement estimates, and routing moved the domain means by
+  15 to 41 ps unevenly. Its power (96.30 mW) missed the 96.1 mW goal by
+  0.2 mW. The sign-off version of the repaired RTL's run reports no skew
+  figure, so the skew of the signed-off layout is not known.
 - The timing models of release 1.1 are fitted at the hand-off SDC's drive
   and load, and their check values do not move with the input slew. The
   model writer now gives checks, clock-to-output and input-to-output arcs
@@ -164,8 +168,10 @@ Open:
   the release 1.1 final files every figure lies within 0.005 ps optimistic
   and 5.9 ps pessimistic at SS, TT and FF, where the 1.1 models read up to
   21.2 ps optimistic (`views/README.rst`, `doc/integration.rst`). The
-  committed views are still release 1.1's, until a layout of the repaired
-  RTL is recorded.
+  committed views are now the repaired RTL's, from this writer: on that
+  layout's final files every figure lies within 0.007 ps optimistic and
+  5.2 ps pessimistic. A top that still reads release 1.1's views carries
+  their error.
 
 Estimates: power, IR drop and every path that starts or ends at an SRAM.
 
