@@ -219,13 +219,84 @@ file                                            SHA-256                         
 ``build/views/elara_adi.shift.FF.sdc``          3cf6e22ea333b0ef3c512809718e004c1a3282e1f56cfd05056148fb4080aea2 release 1.1 build
 =============================================== ================================================================ ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the repair of the three faults in the flush handshake and
+the resets (``runs/function_repair.rst``; ``doc/design_review.rst``, FR-1
+to FR-6), with a new layout. The estimate and skew goals that earlier 1.2
+work set (``runs/estimates_1.2_first.rst``, ``runs/build_1.2_first.rst``)
+are not part of it.
+
+============================= =================================================
+item                          value
+============================= =================================================
+version                       1.2
+figures, record run           ``runs/function_repair.rst``
+============================= =================================================
+
+The layout was built in one folder at 8 threads: a clone ran every stage
+through the fill from an empty folder, and the ECO stage of ``77a23a8`` ran
+in the same folder from that fill. At ``77a23a8`` make found the stamps of
+every earlier stage equal by content to their inputs, so it ran only the
+ECO stage and those after it. The release has not been rebuilt from an
+empty folder. The record run on that build gave::
+
+  signoff run signoff/elara_adi.toml -j 8 --record
+  SIGNOFF PASS elara_adi: 30 passed; not applicable: frozen, antenna, levels, record
+
+It changes the following since 1.1:
+
+- The RTL repair of FR-1 to FR-3 in ``elara_csr``, ``elara_control`` and
+  ``elara_adi``, with its tests (``runs/function_repair.rst``), and the
+  documents of the flush merge rule, FLUSH_BUSY and the resets
+  (``doc/interface.rst``, ``doc/integration.rst``).
+- Spare groups in the base layers (``doc/plan.rst``, Spare cells), and the
+  frozen outline applied by ``flow/floorplan.tcl``.
+- The ECO stage routes the whole die again in a round that repairs, repairs
+  slew with a 10% margin and hold to 16 ps, the shift mode's hold in the
+  functional round, and swaps the Vt of any driver left over a slew limit
+  after its route (``flow/be_eco.tcl``, ``flow/be_eco_route.tcl``,
+  ``flow/be_eco_swap.tcl``).
+- New views, from the model writer that indexes checks and delays by input
+  transition; the models and hand-off SDCs carry 1.2's clock
+  (``views/README.rst``); the abstract is 1.0's byte for byte.
+
+Against 1.1, setup at SS is +36.7 ps in place of +40.0 ps, hold at FF is
++13.0 ps in both, hold-repair cells rose from 2,208 to 2,914, standard
+cells from 53,204 to 55,662 (1,822 of them spares) and the power from 96.30
+to 96.33 mW (estimate).
+
+The checksums come from that build.
+
+=============================================== ================================================================ ====================
+file                                            SHA-256                                                          build
+=============================================== ================================================================ ====================
+``build/flow/final/elara_adi.def``              4224105f2e3568ab5e11f4dd00d2f96b81b510440a953b170d94c77b570c8510 repaired RTL build
+``build/flow/final/elara_adi.v``                1c3d4ceefe37ce45b371fc839068581913c1e511f77fb222558c431eae853f17 repaired RTL build
+``build/flow/final/elara_adi.gds`` (normalised) 853c77ff64a7cada68329a806ad15d3bac4533399ce4e3c9e5a4f46f9d5bb3f2 repaired RTL build
+``build/views/elara_adi.lef``                   16ebb43adf243df53a0b78c9f366be947b7271cd442a42ba06930a6ceb79d8bb repaired RTL build
+``build/views/elara_adi_SS_early.lib``          d2fd985e6de74ee9a03457d2589c6f204a5644d3b6a4d12c14379a1b8a096691 repaired RTL build
+``build/views/elara_adi_SS_late.lib``           b955b8a3792569243f6537913f793cf35db37da0014c39410093d5333f7ba6b6 repaired RTL build
+``build/views/elara_adi_TT_early.lib``          ca7f3e2d6e765a34b558725136e0e88556ef88f2b43763e46ead5470d9eb7e7a repaired RTL build
+``build/views/elara_adi_TT_late.lib``           375c211779d0b723b61e6329b3a053daa8d4dd7b4527a999364ebedfef87e956 repaired RTL build
+``build/views/elara_adi_FF_early.lib``          e403ace5e8137f2eef7a846d4d7c11be73afd17d38fa16de75f6b9091a068a42 repaired RTL build
+``build/views/elara_adi_FF_late.lib``           499ea3464ef070e5694dfa6c0a9b1e764fc7290b3492f817ecef65ba212d5992 repaired RTL build
+``build/views/elara_adi.func.SS.sdc``           6799b44a057bf2817c379d86fa29562a6ec243e47075dbe09200a89feb9b734e repaired RTL build
+``build/views/elara_adi.func.TT.sdc``           dca2faf0e70e7770e0a57b1b2cb77dc8eaacb5bd5e9270efb55ebcd9218b197f repaired RTL build
+``build/views/elara_adi.func.FF.sdc``           6e05abad96eaf9a305c1edfb49bd7a2868aa4c1b80891a7c0da269ef5cb6e547 repaired RTL build
+``build/views/elara_adi.shift.SS.sdc``          7bd8c1c755fef23bdcf2c78f3579bb85c5475bea3dea985f8c7de918cd3ba256 repaired RTL build
+``build/views/elara_adi.shift.TT.sdc``          417959184838d02d7fa81669e39bb4e4a2e8459fc243a4679698d8c3e8b1afa7 repaired RTL build
+``build/views/elara_adi.shift.FF.sdc``          21ae35f07e368b6d79f69485658dd697b40c18b25f87b6e0087ab0c428754569 repaired RTL build
+=============================================== ================================================================ ====================
+
 Known faults of releases 1.0 to 1.1
 -----------------------------------
 
 The RTL of releases 1.0, 1.0.1 and 1.1 has three faults in the flush
 handshake and the resets (``doc/design_review.rst``, FR-1 to FR-3). They
-are repaired from commit ``7318fd2`` on, and no release holds the repair
-yet.
+are repaired from commit ``7318fd2`` on, and release 1.2 holds the
+repair.
 
 - A FLUSH written while the previous flush's acknowledge is on its way back
   is lost. FLUSH_BUSY falls without it, the partial tile is never closed
