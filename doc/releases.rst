@@ -232,7 +232,9 @@ are not part of it.
 item                          value
 ============================= =================================================
 version                       1.2
+release commit                ``ad7573c``
 figures, record run           ``runs/function_repair.rst``
+release run                   ``runs/release_1.2.rst``
 ============================= =================================================
 
 The layout was built in one folder at 8 threads: a clone ran every stage
@@ -244,6 +246,11 @@ empty folder. The record run on that build gave::
 
   signoff run signoff/elara_adi.toml -j 8 --record
   SIGNOFF PASS elara_adi: 30 passed; not applicable: frozen, antenna, levels, record
+
+and the release run on the release commit, over the same build::
+
+  signoff run signoff/elara_adi.toml -j 8 --release
+  SIGNOFF PASS elara_adi: 31 passed; not applicable: frozen, antenna, levels
 
 It changes the following since 1.1:
 

@@ -62,7 +62,8 @@ run                          stage reached      WNS (ps) TNS (ps) hold (ps) over
 :doc:`build_1.1_hop_margin`  routed, extracted  +42.9    0        +11.2     0        0   12,632     .
 :doc:`release_1.1`           final, extracted   +40.0    0        +13.0     0        0   12,610     53,204
 :doc:`build_1.2_first`       routed, extracted  +30.9    0        +11.7     0        0   12,827     55,160
-:doc:`function_repair`       final, extracted   +36.7    0        +13.0     0        0   12,834     55,662
+:doc:`function_repair`       routed, extracted  +31.7    0        +10.9     0        0   .          .
+:doc:`release_1.2`           final, extracted   +36.7    0        +13.0     0        0   12,834     55,662
 ============================ ================== ======== ======== ========= ======== === ========== ======
 
 Trial 1 stopped at the constraint check ahead of the placer, and trial 2 did
@@ -93,9 +94,10 @@ estimates against its extraction and derives the wire RC of
 flow otherwise (its area and cells include the 1,910 spares), and :doc:`estimates_1.2_first` tests the fitted RC on it and
 records a trial of the tree and global route with it.
 :doc:`function_repair` is the build of the repaired RTL (the flush and
-reset faults FR-1 to FR-3), whose layout passed sign-off after the ECO stage
-was changed; its row is sign-off's (area and cells include the 1,822
-spares).
+reset faults FR-1 to FR-3); its row reads the ECO stage's figures before
+its repair. Its layout, after the changed ECO stage, is release 1.2
+(:doc:`release_1.2`), whose row is sign-off's (area and cells include the
+1,822 spares).
 :doc:`final_picture` records how the routed picture is drawn.
 
 The netlist changed between the runs, because the RTL was still being edited,

@@ -13,33 +13,35 @@ about 50,000 placed cells, four line-buffer and eight corner-turn SRAM macros.
 drawn from its GDS by `flow/route_image.py`: signal routing on M3 to M7 in
 blue, macros green, M6 straps purple, M7 straps red.*
 
-**Status: the layout of this commit's repaired RTL is signed off.** The RTL
-carries the repair of three faults in the flush handshake and the two
-resets ([runs/function_repair.rst](runs/function_repair.rst);
+**Status: release 1.2, the repaired RTL with its layout, is signed off.**
+The RTL carries the repair of three faults in the flush handshake and the
+two resets ([runs/function_repair.rst](runs/function_repair.rst);
 `doc/design_review.rst`, FR-1 to FR-6), the one RTL change since the
 freeze ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Its layout was built
 at 8 threads and closed through the ECO stage, which now routes the whole
 die again in a round that repairs and swaps the Vt of any driver left over
-a slew limit; `signoff run signoff/elara_adi.toml -j 8 --record` gave
+a slew limit. `signoff run signoff/elara_adi.toml -j 8 --record` gave
 `SIGNOFF PASS` in both modes at SS, TT and FF, 30 checks passed, with
-nothing pending, and the hand-off views and `runs/signoff.csv` are that
-build's. Against release 1.1 it reads setup +36.7 ps at SS in place of
-+40.0 ps and the same +13.0 ps of hold at FF, with 2,914 hold-repair cells in
-place of 2,208 (712 of them from the functional ECO round), and its clock
-arrives 7.2 to 11.1 ps earlier at the hand-off SDCs' reference registers, so
-a top balanced to 1.1 balances again to these figures
-([views/README.rst](views/README.rst)).
+nothing pending, and `--release` then passed on the same build
+([runs/release_1.2.rst](runs/release_1.2.rst); [doc/releases.rst](doc/releases.rst)
+gives its commit and checksums). The hand-off views and `runs/signoff.csv`
+are that build's. Against release 1.1 it reads setup +36.7 ps at SS in
+place of +40.0 ps and the same +13.0 ps of hold at FF, with 2,914
+hold-repair cells in place of 2,208 (712 of them from the functional ECO
+round), and its clock arrives 5.1 to 11.1 ps earlier at the hand-off SDCs'
+reference registers, so a top balanced to 1.1 balances again to these
+figures ([views/README.rst](views/README.rst)).
 
-**Release 1.1** is the last release: the clock tree and hold
+**Release 1.1**, the release before, is the clock tree and hold
 repair of [runs/clock_tree_trials.rst](runs/clock_tree_trials.rst), built in
 one empty build folder at 8 threads (its ECO stage run from a later commit
 that changed only that stage) and closed through the ECO round, with
 `SIGNOFF PASS` in both modes at SS, TT and FF and nothing pending, recorded
 and then passed with `signoff run --release` on the same build
 ([runs/release_1.1.rst](runs/release_1.1.rst); [doc/releases.rst](doc/releases.rst)
-gives its commit and checksums). Its RTL has the three faults, and
-[doc/releases.rst](doc/releases.rst) (Known faults) says what software and
-the chip can do about each. Against 1.0 it needs 2,208 hold-repair cells in
+gives its commit and checksums). Its RTL has the three faults that 1.2
+repairs, and [doc/releases.rst](doc/releases.rst) (Known faults) says what
+software and the chip can do about each. Against 1.0 it needs 2,208 hold-repair cells in
 place of 3,941, has 1,378 fewer placed cells, reads setup +40.0 ps at SS in
 place of +33.9 ps and a `core_clk` skew of 43.7 ps in place of 52.3 ps. Its
 clock arrives 3.5 to 7.9 ps earlier at the hand-off SDCs' reference
@@ -104,14 +106,14 @@ typical-only models and are estimates.
 | hold-repair cells | (1.1 goal: at most 2,600) | 2,914 (`scripts/hold_cells.py`): 2,202 HB4xp67 from the main flow, 712 BUFx2 from the functional ECO round | function_repair |
 | scan | 16 chains, shift through every chain | 7,276 flops shifted on the final netlist (`scripts/scan_shift.py`) | function_repair |
 | hand-off views | GDS, LEF, Liberty, SDC | each passes its own check (`make views-check`); the late and early models read every figure within +0.007 ps optimistic and 5.2 ps pessimistic; the committed ones equal the built ones (`rebuilt`) | function_repair |
-| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed with `--record` | function_repair |
+| sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 passed with `--record`, 31 with `--release` | [release_1.2](runs/release_1.2.rst) |
 | coverage | 90% lines and branches | 99.5% lines, 99.3% branches | function_repair |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved equal ([doc/verification.rst](doc/verification.rst)) | function_repair |
 
 ## What is closed and what is open
 
 Closed: the repaired RTL's layout, signed off in both modes with nothing
-pending (`--record`); release 1.1's sign-off and release run at the pinned
+pending (`--record`) and released as 1.2 (`--release`); release 1.1's sign-off and release run at the pinned
 thread counts; stages rebuilt by content; at least 10 ps of hold inside the
 block at every corner; the ECO stage in the chain, its route in an OpenROAD
 session of its own; the hand-off views, each with its own check; the ECO
