@@ -350,7 +350,10 @@ have stayed has moved, or if a supply pin is left open.
 ``flow/eco_checks.tcl`` on a two-cell block in 12 cases, and each check
 fails on its bad input: a DRC report with markers, a missing report or one
 with a line it cannot parse, a moved, flipped or swapped cell, and a
-disconnected supply pin.
+disconnected supply pin. Three more cases read the report parser of the
+Vt-swap step from ``flow/be_eco_route.tcl``: a report with no violation, one
+with two pins over a limit, and one with a violation line of another form,
+on which it stops.
 
 Estimates and open items
 ------------------------

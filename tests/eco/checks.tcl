@@ -92,5 +92,37 @@ expect "all supplies connected" 0 {eco_open_supplies $block}
 [$buffer findITerm VDD] disconnect
 expect "buffer VDD disconnected" 1 {eco_open_supplies $block}
 
+# Report parser of the Vt-swap step
+# violating_pins is read from flow/be_eco_route.tcl as written there, and
+# tee stands in for the report, giving it the text of a case file.
+set channel [open $root/flow/be_eco_route.tcl]
+set route_lines [split [read $channel] "\n"]
+close $channel
+set definition ""
+foreach line $route_lines {
+  if {$definition eq "" && ![string match "proc violating_pins *" $line]} continue
+  append definition $line "\n"
+  if {[info complete $definition]} break
+}
+if {$definition eq ""} {
+  error "no proc violating_pins in flow/be_eco_route.tcl"
+}
+eval $definition
+rename tee tee_of_openroad
+proc tee {args} {
+  upvar 1 text text
+  set channel [open $::report_case]
+  set text [read $channel]
+  close $channel
+}
+set report_case $cases/eco_slew_clean.rpt
+expect "slew report with no violation" 0 {llength [violating_pins]}
+set report_case $cases/eco_slew_two.rpt
+expect "slew and capacitance report, two pins" {_50574_/A1 place3775/A} {violating_pins}
+set report_case $cases/eco_slew_unparsed.rpt
+expect_error "slew report with a line of another form" {violating_pins}
+rename tee {}
+rename tee_of_openroad tee
+
 puts "ECO check cases: $count, failures: $failures"
 exit [expr {$failures > 0}]

@@ -196,7 +196,7 @@ This is what `.ci/run` calls. It builds the trimmed platform, runs `signoff
 run signoff/elara_adi.toml --only lock,design,bench,coverage,mutants`, the unit
 tests of the FP units, corner turn, registers, technology script, content
 stamps, layout picture, flow-log check, the model's accuracy check, the
-ECO stage's checks (`tests/eco/run.sh`, 12 cases), the GDS digest
+ECO stage's checks (`tests/eco/run.sh`, 15 cases), the GDS digest
 (`tests/gds/run.sh`), the four-state reset check, the BATCH_LINES workload script, and the flow through stitched global
 placement with `scripts/check_floorplan.py` and `signoff run --early` on the
 result.
