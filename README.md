@@ -24,7 +24,8 @@ a slew limit. `signoff run signoff/elara_adi.toml -j 8 --record` gave
 `SIGNOFF PASS` in both modes at SS, TT and FF, 30 checks passed, with
 nothing pending, and `--release` then passed on the same build
 ([runs/release_1.2.rst](runs/release_1.2.rst); [doc/releases.rst](doc/releases.rst)
-gives its commit and checksums). The hand-off views and `runs/signoff.csv`
+gives its commit, `ad7573c`, and checksums; the commits after it add test
+cases of the ECO checks and records only). The hand-off views and `runs/signoff.csv`
 are that build's. Against release 1.1 it reads setup +36.7 ps at SS in
 place of +40.0 ps and the same +13.0 ps of hold at FF, with 2,914
 hold-repair cells in place of 2,208 (712 of them from the functional ECO
